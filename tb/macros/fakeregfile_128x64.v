@@ -1,0 +1,32 @@
+// Occasion-sum register file model
+module fakeregfile_128x64 (
+  output reg [63:0] rdata_out,
+  input      [6:0]  raddr_in,
+  input             ren_in,
+  input             rclk,
+  input      [63:0] wdata_in,
+  input      [6:0]  waddr_in,
+  input             wen_in,
+  input      [63:0] wmask_in,
+  input             wclk
+);
+
+  reg [63:0] mem [0:127];
+
+  // read port; a word written on the same edge reads old
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+  // write port with bit mask
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
