@@ -1,0 +1,1045 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bse_model as model
+from bse_model import Beat
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+# A codebook write that completes just before a reset may or may not reach its macro,
+# so no case puts a reset within this many beats after one.
+RESET_GUARD_BEATS = 16
+
+CASES = ("workload", "occasions", "fullscale", "framing", "reset_beats", "reset_random",
+         "back_to_back", "codebook", "hazards")
+
+
+# small arithmetic helpers
+
+def div_round(numerator, denominator):
+    return (2 * numerator + denominator) // (2 * denominator)
+
+
+def clip(value, bits=10):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def rotate(sample, phase):
+    rc, rs = model.reference(phase)
+    xi, xq = sample
+    return clip(div_round(xi * rc - xq * rs, 511)), clip(div_round(xi * rs + xq * rc, 511))
+
+
+def spread(total, count=model.ANTENNAS):
+    base, extra = divmod(total, count)
+    values = [base + 1 if index < extra else base for index in range(count)]
+    assert all(-128 <= value <= 127 for value in values), total
+    return values
+
+
+def weights_for_result(si, sq, vectors=1):
+    # With the unit sample (256, 0) on every antenna the beam sum is exactly twice the
+    # weight sum, and at phase 0 the coherent result is floor(n * 511 * y / 8192).
+    sums = []
+    for target in (si, sq):
+        candidates = [a for a in range(-4096, 4065)
+                      if (vectors * 511 * 2 * a) >> 13 == target]
+        assert candidates, target
+        sums.append(candidates[len(candidates) // 2])
+    return list(zip(spread(sums[0]), spread(sums[1])))
+
+
+def unit_samples(amplitude=256, phase=0):
+    return [rotate((amplitude, 0), phase)] * model.ANTENNAS
+
+
+def random_samples(rng):
+    return [(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(model.ANTENNAS)]
+
+
+def random_weights(rng):
+    return [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(model.ANTENNAS)]
+
+
+# stimulus builder
+
+class Item:
+    def __init__(self, beats, kind="packet", repaired=None, label=""):
+        self.beats = beats
+        self.kind = kind
+        self.repaired = repaired
+        self.label = label
+
+
+class Stimulus:
+
+    def __init__(self, columns, rng, noise=False):
+        self.columns = columns
+        self.groups = model.BEAMS // columns
+        self.rng = rng
+        self.noise = noise
+        self.items = []
+        self.vectors = 0
+        self.reset_positions = set()
+
+    # flatten items into beats
+
+    def flatten(self, repair=None, drop_bad=False):
+        beats = []
+        write_ends = []
+        reset_pending = False
+        for index, item in enumerate(self.items):
+            if item.kind == "reset":
+                reset_pending = True
+                continue
+            chosen = item.beats
+            if item.kind == "bad":
+                if drop_bad:
+                    continue
+                if repair == index:
+                    chosen = item.repaired
+            for beat in chosen:
+                if reset_pending:
+                    beat = beat._replace(reset_before=True)
+                    reset_pending = False
+                beats.append(beat)
+            if item.kind == "codebook":
+                write_ends.append(len(beats))
+        assert not reset_pending
+        return beats, write_ends
+
+    def beats(self, repair=None, drop_bad=False):
+        beats, write_ends = self.flatten(repair, drop_bad)
+        for index in self.reset_positions:
+            beats[index] = beats[index]._replace(reset_before=True)
+        for index, beat in enumerate(beats):
+            if beat.reset_before and any(0 <= index - end <= RESET_GUARD_BEATS for end in write_ends):
+                raise AssertionError(f"reset at beat {index} too soon after a codebook write")
+        return beats
+
+    def bad_items(self):
+        return [index for index, item in enumerate(self.items)
+                if item.kind == "bad" and item.repaired is not None]
+
+    def add(self, beats, kind="packet"):
+        self.items.append(Item(beats, kind))
+
+    def reset(self):
+        self.items.append(Item([], "reset"))
+
+    def bad(self, beats, repaired=None, label=""):
+        self.items.append(Item(beats, "bad", repaired, label))
+
+    # randomize ignored fields
+
+    def scramble(self, beats, packet_type):
+        if not self.noise:
+            return beats
+        rng = self.rng
+        result = []
+        for index, beat in enumerate(beats):
+            tdata, tuser = beat.tdata, beat.tuser
+            if packet_type == model.SAMPLE_VECTOR:
+                keep = 0x3
+                if index == 0:
+                    keep |= 0x3FFFC
+                if index == len(beats) - 1:
+                    keep |= 0xC0000
+                tuser = (tuser & keep) | (rng.getrandbits(20) & ~keep & 0xFFFFF)
+            elif packet_type == model.CODEBOOK_WRITE:
+                tuser = (tuser & 0x3) | (rng.getrandbits(18) << 2)
+                if index == 0:
+                    tdata |= rng.getrandbits(9) << 71
+                else:
+                    tdata |= rng.getrandbits(16) << 64
+            elif packet_type == model.USER_CONFIGURATION:
+                tuser = (tuser & 0xFF) | (rng.getrandbits(12) << 8)
+                tdata |= rng.getrandbits(63) << 17
+            result.append(beat._replace(tdata=tdata, tuser=tuser))
+        return result
+
+    # add packets
+
+    def write_word(self, macro, address, word):
+        self.add(self.scramble(model.codebook_write_beats(macro, address, word),
+                               model.CODEBOOK_WRITE), "codebook")
+
+    def write_beam(self, beam, weights):
+        for (macro, address), word in model.beam_words(beam, weights).items():
+            self.write_word(macro, address, word)
+
+    def configure(self, user, pointer=0, filter_shift=0, norm_shift=0, clear=False):
+        beat = model.configuration_beat(user, pointer, filter_shift, norm_shift, clear)
+        self.add(self.scramble([beat], model.USER_CONFIGURATION))
+
+    def vector_beats(self, user, phase, samples, prb_end=False, occasion_end=False):
+        beats = model.sample_vector_beats(user, phase, samples, prb_end, occasion_end)
+        return self.scramble(beats, model.SAMPLE_VECTOR)
+
+    def vector(self, user, phase, samples, prb_end=False, occasion_end=False):
+        self.vectors += 1
+        self.add(self.vector_beats(user, phase, samples, prb_end, occasion_end))
+
+    def prb(self, user, vectors, close="prb"):
+        for index, (phase, samples) in enumerate(vectors):
+            last = index == len(vectors) - 1
+            self.vector(user, phase, samples, last and close in ("prb", "occasion"),
+                        last and close == "occasion")
+
+    def occasion(self, user, prbs):
+        for index, vectors in enumerate(prbs):
+            self.prb(user, vectors, "occasion" if index == len(prbs) - 1 else "prb")
+
+
+def beam_group(beam, columns):
+    return beam // columns
+
+
+def run_model(beats, columns):
+    return model.run(beats, columns, trace=True)
+
+
+def report_events(result):
+    return [event for event in result.events if event["kind"] == "report"]
+
+
+def write_random_codebook(stimulus, rng):
+    for beam in range(model.BEAMS):
+        stimulus.write_beam(beam, random_weights(rng))
+
+
+# workload and random traffic
+
+class RandomTraffic:
+
+    def __init__(self, stimulus, rng, users, heavy_users, max_active=3):
+        self.stimulus = stimulus
+        self.rng = rng
+        self.users = users
+        self.heavy_users = heavy_users
+        self.max_active = max_active
+        self.channels = {user: self.new_channel() for user in users}
+        self.active = {}
+
+    def new_channel(self):
+        rng = self.rng
+        amplitude = rng.choice((120, 180, 260))
+        return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+                for _ in range(model.ANTENNAS)]
+
+    def samples(self, user, phase):
+        noise = 90
+        result = []
+        for sample in self.channels[user]:
+            xi, xq = rotate(sample, phase)
+            result.append((clip(xi + self.rng.randint(-noise, noise)),
+                           clip(xq + self.rng.randint(-noise, noise))))
+        return result
+
+    def prb_length(self):
+        if self.rng.random() < 0.6:
+            return self.rng.randint(1, 3)
+        return self.rng.randint(1, 12)
+
+    def pick_user(self):
+        candidates = [user for user in self.users if user not in self.active]
+        heavy = [user for user in self.heavy_users if user not in self.active]
+        if heavy and self.rng.random() < 0.9:
+            return self.rng.choice(heavy)
+        return self.rng.choice(candidates)
+
+    def start_occasion(self):
+        user = self.pick_user()
+        prbs = [self.prb_length() for _ in range(self.rng.randint(1, 4))]
+        self.active[user] = prbs
+
+    def next_prb(self, vector_budget):
+        while len(self.active) < self.max_active and (not self.active or self.rng.random() < 0.5):
+            self.start_occasion()
+        user = self.rng.choice(sorted(self.active))
+        length = self.active[user].pop(0)
+        closing = "prb" if self.active[user] else "occasion"
+        if self.stimulus.vectors + length >= vector_budget:
+            closing = "occasion"
+        vectors = []
+        for _ in range(length):
+            phase = self.rng.randrange(1024)
+            vectors.append((phase, self.samples(user, phase)))
+        self.stimulus.prb(user, vectors, closing)
+        if closing == "occasion":
+            del self.active[user]
+
+    def finish(self):
+        for user in sorted(self.active):
+            phase = self.rng.randrange(1024)
+            self.stimulus.prb(user, [(phase, self.samples(user, phase))], "occasion")
+        self.active = {}
+
+
+def case_workload(columns, rng):
+    stimulus = Stimulus(columns, rng, noise=True)
+    write_random_codebook(stimulus, rng)
+    for user in range(model.USERS):
+        stimulus.configure(user, rng.randrange(64), rng.randint(0, 6), rng.randint(2, 7))
+
+    users = list(range(model.USERS))
+    heavy = rng.sample(users, 3)
+    traffic = RandomTraffic(stimulus, rng, users, heavy)
+    budget = 2500
+    half = False
+    while stimulus.vectors < budget:
+        traffic.next_prb(budget)
+        if not half and stimulus.vectors > budget // 2:
+            # Move the heavy users halfway, so that the filter has to follow a change.
+            for user in heavy:
+                traffic.channels[user] = traffic.new_channel()
+            half = True
+    traffic.finish()
+
+    def check(result):
+        events = report_events(result)
+        per_user = {}
+        for event in events:
+            per_user[event["user"]] = per_user.get(event["user"], 0) + 1
+        for user in heavy:
+            assert per_user[user] >= 64, (user, per_user[user])
+        levels = [level for event in events for level in event["levels"]]
+        saturated = sum(level == 65535 for level in levels) / len(levels)
+        assert saturated < 0.25, saturated
+        assert len({event["ranks"][0] for event in events}) > 20
+
+    return stimulus, check
+
+
+# directed occasions
+
+def directed_targets():
+    targets = {}
+    for beam in range(model.BEAMS):
+        targets[beam] = (2 + beam % 7, 1 + beam // 9)
+    targets[0] = (30, 10)
+    targets[40] = (40, 20)
+    for beam in (4, 5, 16, 17, 48, 49):
+        targets[beam] = (20, 10)
+    return targets
+
+
+def single_vector(amplitude=256):
+    return [[(0, unit_samples(amplitude))]]
+
+
+def rotated_prbs(rng, lengths, amplitude=256):
+    prbs = []
+    for length in lengths:
+        phase = rng.randrange(1024)
+        prbs.append([(phase, unit_samples(amplitude, phase))] * length)
+    return prbs
+
+
+def case_occasions(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    groups = stimulus.groups
+    targets = directed_targets()
+    for beam in range(model.BEAMS):
+        stimulus.write_beam(beam, weights_for_result(*targets[beam]))
+
+    # sweep after a clear with filter shifts 4 and 11
+    early_users = (7, 8)
+    for user, shift in zip(early_users, (4, 11)):
+        stimulus.configure(user, 0, shift, 0, clear=True)
+    for amplitude in (256, 128):
+        for group in range(groups):
+            for user in early_users:
+                stimulus.occasion(user, single_vector(amplitude))
+    for group in (0, 1, beam_group(40, columns)):
+        for user, shift in zip(early_users, (4, 11)):
+            stimulus.configure(user, group, shift, 0)
+            stimulus.occasion(user, single_vector(384))
+
+    # sweep again after a clear of users that measured every group
+    for user, shift in zip(early_users, (4, 11)):
+        stimulus.configure(user, 0, shift, 0, clear=True)
+    for group in range(groups):
+        for user in early_users:
+            stimulus.occasion(user, single_vector(256))
+
+    # run consecutive multi-PRB occasions with a clear between later ones (DR-1)
+    stimulus.configure(5, 0, 2, 4)
+    stimulus.occasion(5, rotated_prbs(rng, (4, 2, 5)))
+    stimulus.occasion(5, rotated_prbs(rng, (3, 6)))
+    stimulus.occasion(5, rotated_prbs(rng, (2,)))
+    stimulus.configure(5, beam_group(40, columns), 1, 3, clear=True)
+    stimulus.occasion(5, rotated_prbs(rng, (3, 1)))
+    stimulus.occasion(5, rotated_prbs(rng, (2, 2, 2)))
+    stimulus.configure(5, beam_group(40, columns), 1, 3)
+    stimulus.occasion(5, rotated_prbs(rng, (5,)))
+
+    # configure inside an open occasion (DR-4)
+    stimulus.configure(3, 5, 1, 2)
+    stimulus.prb(3, rotated_prbs(rng, (3,))[0], "prb")
+    stimulus.configure(3, 20, 3, 1)
+    second = rotated_prbs(rng, (3,))[0]
+    stimulus.prb(3, second[:2], None)
+    stimulus.configure(3, 20, 3, 5)
+    stimulus.prb(3, second[2:], "occasion")
+    stimulus.occasion(3, rotated_prbs(rng, (2,)))
+    stimulus.occasion(3, rotated_prbs(rng, (1,)))
+    stimulus.configure(3, 5, 3, 5)
+    stimulus.occasion(3, rotated_prbs(rng, (3, 3)))
+
+    # send vectors of user 2 inside PRBs of user 1 (DR-5)
+    stimulus.configure(1, 2, 2, 1)
+    stimulus.configure(2, 8, 0, 0)
+    stimulus.prb(2, rotated_prbs(rng, (2,))[0], "prb")
+    a, b, c = rotated_prbs(rng, (1, 1, 1))
+    stimulus.vector(1, *a[0])
+    stimulus.vector(2, *b[0])
+    stimulus.vector(1, *c[0], prb_end=True)
+    a, b = rotated_prbs(rng, (1, 1))
+    stimulus.vector(1, *a[0])
+    stimulus.configure(2, 8, 0, 0)
+    stimulus.configure(1, 30, 0, 0)
+    stimulus.vector(2, *b[0], occasion_end=True)
+    stimulus.prb(2, rotated_prbs(rng, (2,))[0], "occasion")
+    stimulus.occasion(2, rotated_prbs(rng, (1,)))
+    stimulus.occasion(1, rotated_prbs(rng, (1,)))
+    stimulus.occasion(1, rotated_prbs(rng, (1,)))
+
+    # set pointers at and beyond the group count (DR-6)
+    stimulus.configure(9, 40, 0, 0)
+    stimulus.occasion(9, single_vector())
+    stimulus.configure(9, 63, 0, 0)
+    stimulus.occasion(9, single_vector())
+    stimulus.occasion(9, single_vector())
+
+    # tie filtered powers across macros (DR-13)
+    tie_groups = sorted({beam_group(beam, columns) for beam in (4, 5, 16, 17, 48, 49)})
+    for user, order in ((11, tie_groups), (12, tie_groups[::-1])):
+        stimulus.configure(user, 0, 2, 0, clear=True)
+        for group in order:
+            stimulus.configure(user, group, 2, 0)
+            stimulus.occasion(user, single_vector())
+    stimulus.configure(13, 10, 0, 0)
+    stimulus.occasion(13, [[(0, [(0, 0)] * model.ANTENNAS)]])
+
+    def check(result):
+        events = report_events(result)
+        for user, shift in zip(early_users, (4, 11)):
+            sweep = [event for event in events if event["user"] == user][:groups]
+            assert [event["group"] for event in sweep] == list(range(groups))
+            assert sweep[0]["levels"][0] == 1000
+            lead = beam_group(40, columns)
+            for event in sweep[:lead]:
+                assert event["ranks"][0] == 0
+            for event in sweep[lead:]:
+                assert event["ranks"][0] == 40 and event["values"][40] == 2000
+            second = [event for event in events if event["user"] == user][groups:2 * groups]
+            expected = 1000 + ((250 - 1000) >> shift)
+            assert second[0]["levels"][0] == 250 and second[0]["values"][0] == expected
+            again = [event for event in events if event["user"] == user][2 * groups + 3:3 * groups + 3]
+            assert again[0]["cleared"] and [event["group"] for event in again] == list(range(groups))
+            for event in again[lead:]:
+                assert event["ranks"][0] == 40 and event["values"][40] == 2000
+        user5 = [event for event in events if event["user"] == 5]
+        assert user5[1]["ranks"][0] == 0 and not user5[1]["cleared"]
+        assert user5[3]["cleared"] and user5[3]["values"][0] == 0
+        user3 = [event["group"] for event in events if event["user"] == 3]
+        assert user3 == [5 % groups, 20 % groups, 21 % groups, 5 % groups]
+        order = [(event["user"], event["group"]) for event in events if event["user"] in (1, 2)]
+        assert order == [(1, 2), (2, 8), (2, 8), (1, 30 % groups), (1, 31 % groups)], order
+        assert [event["group"] for event in events if event["user"] == 9] == [40 % groups, 63 % groups, 0]
+        for user in (11, 12):
+            assert [event for event in events if event["user"] == user][-1]["ranks"] == [4, 5, 16, 17]
+        assert [event for event in events if event["user"] == 13][0]["ranks"] == [0, 1, 2, 3]
+
+    return stimulus, check
+
+
+# full-scale arithmetic
+
+def case_fullscale(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    strong = 6
+    half = 20
+    stimulus.write_beam(strong, [(-128, -128)] * model.ANTENNAS)
+    stimulus.write_beam(strong + 1, [(127, 127)] * model.ANTENNAS)
+    stimulus.write_beam(half, [(127, 0)] * model.ANTENNAS)
+    stimulus.write_beam(half + 1, [(-128, 0)] * model.ANTENNAS)
+    full = [(-512, -512)] * model.ANTENNAS
+    strong_group = beam_group(strong, columns)
+    half_group = beam_group(half, columns)
+
+    # run 273 PRBs of 12 full-scale vectors (DR-2)
+    stimulus.configure(20, strong_group, 0, 22)
+    prbs = []
+    for _ in range(273):
+        prbs.append([(rng.randrange(1024), full)] * 12)
+    stimulus.occasion(20, prbs)
+
+    # drive both coherent parts to -32768
+    stimulus.configure(21, half_group, 0, 16)
+    stimulus.occasion(21, [[(0, full)] * 40])
+
+    # saturate the 16-bit result at 45 degrees
+    stimulus.configure(22, strong_group, 0, 16)
+    stimulus.occasion(22, [[(128, full)] * 40])
+
+    # saturate the 32-bit sum, then bring it back
+    stimulus.configure(23, strong_group, 0, 14)
+    stimulus.occasion(23, [[(256, full)] * 135 + [(768, full)] * 120])
+
+    # saturate the normalized level
+    stimulus.configure(24, strong_group, 0, 0)
+    stimulus.occasion(24, [[(0, full)] * 12])
+
+    def check(result):
+        events = result.events
+        vectors = [event for event in events if event["kind"] == "vector"]
+        prbs = [event for event in events if event["kind"] == "prb"]
+        reports = report_events(result)
+        assert any(event["beam_sum"] == (0, 32767) for event in vectors)
+        first = [event for event in prbs if event["user"] == 20 and event["beam"] == strong]
+        assert len(first) == 273 and first[-1]["total"] > 1 << 32
+        assert reports[0]["levels"][0] < 65535
+        case3 = [event for event in prbs if event["user"] == 21 and event["beam"] == half][0]
+        assert case3["result"] == (-32768, -32768) and case3["power"] == 1 << 31
+        assert reports[1]["ranks"][0] == half and reports[1]["values"][half] == 32768
+        assert any(event["user"] == 22 and event["result"] == (32767, 32767) for event in prbs)
+        saturated = [event for event in vectors if event["user"] == 23 and event["saturated"]]
+        assert {event["beam"] for event in saturated} == {strong + column for column in range(columns)}
+        assert reports[4]["levels"][0] == 65535
+
+    return stimulus, check
+
+
+# framing errors
+
+def case_framing(columns, rng):
+    stimulus = Stimulus(columns, rng, noise=True)
+    groups = stimulus.groups
+    write_random_codebook(stimulus, rng)
+    for user in range(1, 9):
+        stimulus.configure(user, (3 * user) % groups, user % 4 + 1, 3)
+
+    def probe(user, lengths=(2,)):
+        prbs = []
+        for length in lengths:
+            prbs.append([(phase, random_samples(rng))
+                         for phase in (rng.randrange(1024) for _ in range(length))])
+        stimulus.occasion(user, prbs)
+
+    for user in range(1, 9):
+        probe(user, (2, 1))
+        probe(user, (1,))
+
+    def good_vector(user, prb_end=False, occasion_end=False):
+        phase = rng.randrange(1024)
+        return stimulus.vector_beats(user, phase, random_samples(rng), prb_end, occasion_end)
+
+    def early_vector(user, last_position, prb_end=False, occasion_end=False):
+        phase = rng.randrange(1024)
+        samples = random_samples(rng)
+        beats = stimulus.vector_beats(user, phase, samples, prb_end, occasion_end)
+        flags = beats[7].tuser & 0xC0000
+        cut = [beat._replace(tlast=False) for beat in beats[:last_position + 1]]
+        cut[-1] = cut[-1]._replace(tlast=True, tuser=(cut[-1].tuser & ~0xC0000) | flags)
+        return cut, beats
+
+    def late_vector(user, extra, prb_end=False, occasion_end=False):
+        phase = rng.randrange(1024)
+        beats = stimulus.vector_beats(user, phase, random_samples(rng), prb_end, occasion_end)
+        tail = stimulus.vector_beats(user, 0, random_samples(rng))[1:1 + extra]
+        late = [beat._replace(tlast=False) for beat in beats + tail]
+        late[-1] = late[-1]._replace(tlast=True)
+        return late, beats
+
+    # discard a vector with occasion end while no occasion is open
+    cut, whole = early_vector(1, 3, occasion_end=True)
+    stimulus.bad(cut, whole, "early vector with occasion end")
+    stimulus.configure(1, 17, 2, 3)
+    probe(1, (2, 2))
+
+    # discard a vector with PRB end inside an open PRB
+    stimulus.add(good_vector(2))
+    stimulus.add(good_vector(2))
+    cut, whole = early_vector(2, 6, prb_end=True)
+    stimulus.bad(cut, whole, "early vector with PRB end")
+    stimulus.add(good_vector(2))
+    stimulus.add(good_vector(2, prb_end=True))
+    stimulus.add(good_vector(2))
+    stimulus.add(good_vector(2, occasion_end=True))
+
+    # discard a late vector with occasion end inside an open occasion
+    probe_prb = good_vector(3, prb_end=True)
+    stimulus.add(probe_prb)
+    late, whole = late_vector(3, 2, occasion_end=True)
+    stimulus.bad(late, whole, "late vector with occasion end")
+    stimulus.add(good_vector(3))
+    stimulus.add(good_vector(3, occasion_end=True))
+
+    # discard vectors of user 4 outside and inside a PRB of user 5
+    late, whole = late_vector(4, 3)
+    stimulus.bad(late, whole, "late vector without PRB end")
+    stimulus.add(good_vector(5))
+    cut, whole = early_vector(4, 5, occasion_end=True)
+    stimulus.bad(cut, whole, "early vector of another user inside a PRB")
+    stimulus.add(good_vector(5, prb_end=True))
+    probe(5, (1,))
+    cut, whole = early_vector(4, 0)
+    stimulus.bad(cut, whole, "one-beat vector")
+    probe(6, (1,))
+
+    # truncate and extend writes to the words that the next occasion reads
+    stimulus.configure(6, 12, 1, 3)
+    target = 12 * columns
+    new_weights = [(127, -128)] * model.ANTENNAS
+    for (macro, address), word in model.beam_words(target, new_weights).items():
+        whole = stimulus.scramble(model.codebook_write_beats(macro, address, word),
+                                  model.CODEBOOK_WRITE)
+        for last in (0, 1, 2):
+            cut = [beat._replace(tlast=False) for beat in whole[:last + 1]]
+            cut[-1] = cut[-1]._replace(tlast=True)
+            stimulus.bad(cut, whole, f"codebook write ending at beat {last}")
+        late = [beat._replace(tlast=False) for beat in whole + whole[1:3]]
+        late[-1] = late[-1]._replace(tlast=True)
+        stimulus.bad(late, whole, "late codebook write")
+    probe(6, (2,))
+
+    # drop TLAST of a configuration before another one
+    first = stimulus.scramble([model.configuration_beat(7, 30, 9, 12, True)],
+                              model.USER_CONFIGURATION)[0]
+    second = stimulus.scramble([model.configuration_beat(7, 31, 0, 0, True)],
+                               model.USER_CONFIGURATION)[0]
+    stimulus.bad([first._replace(tlast=False), second], [first, second],
+                 "configuration without TLAST")
+    probe(7, (2,))
+
+    # drop TLAST of a configuration before a vector
+    config = stimulus.scramble([model.configuration_beat(8, 1, 7, 9, True)],
+                               model.USER_CONFIGURATION)[0]
+    vector = good_vector(8, occasion_end=True)
+    stimulus.bad([config._replace(tlast=False)] + vector, [config] + vector,
+                 "configuration without TLAST before a vector")
+    probe(8, (1, 1))
+
+    # drop TLAST of a vector before a configuration
+    late, whole = late_vector(1, 0)
+    late[-1] = late[-1]._replace(tlast=False)
+    config = stimulus.scramble([model.configuration_beat(1, 0, 0, 0, True)],
+                               model.USER_CONFIGURATION)[0]
+    stimulus.bad(late + [config], whole + [config], "late vector before a configuration")
+    probe(1, (1,))
+
+    # send the reserved type with and without TLAST
+    reserved = Beat(model.configuration_data(5, 2, 2, True), model.tuser_field(model.RESERVED, 2), True)
+    stimulus.bad([reserved], None, "reserved with TLAST")
+    stimulus.bad([reserved._replace(tlast=False)] * 2 + [reserved], None, "reserved without TLAST")
+    probe(2, (1, 2))
+
+    for user in range(1, 9):
+        probe(user, (1,))
+
+    def check(result):
+        clean = run_model(stimulus.beats(drop_bad=True), columns)
+        assert clean.segments == result.segments, "discarded packets changed a report"
+        for index in stimulus.bad_items():
+            variant = run_model(stimulus.beats(repair=index), columns)
+            assert variant.segments != result.segments, stimulus.items[index].label
+
+    return stimulus, check
+
+
+# resets
+
+def case_reset_beats(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    write_random_codebook(stimulus, rng)
+
+    def occasion(user, lengths=(2,)):
+        prbs = []
+        for length in lengths:
+            prbs.append([(rng.randrange(1024), random_samples(rng)) for _ in range(length)])
+        stimulus.occasion(user, prbs)
+
+    stimulus.configure(5, 3, 2, 3)
+    stimulus.configure(6, 10, 1, 2)
+    occasion(5, (2, 1))
+    occasion(6, (1,))
+
+    # reset before each position of a vector
+    for position in range(8):
+        occasion(6, (1,))
+        stimulus.vector(5, rng.randrange(1024), random_samples(rng))
+        stimulus.vector(5, rng.randrange(1024), random_samples(rng))
+        beats = stimulus.vector_beats(5, rng.randrange(1024), random_samples(rng), occasion_end=True)
+        stimulus.add(beats[:position])
+        stimulus.reset()
+        stimulus.add(beats[position:])
+        occasion(6, (2,))
+        stimulus.configure(5, 7, 1, 2)
+        occasion(5, (2,))
+        occasion(5, (1,))
+
+    # reset twice within one vector
+    beats = stimulus.vector_beats(6, rng.randrange(1024), random_samples(rng), occasion_end=True)
+    stimulus.reset()
+    stimulus.add(beats[:1])
+    stimulus.reset()
+    stimulus.add(beats[1:])
+    occasion(6, (1, 1))
+
+    # reset inside a write to a word that group 7 reads
+    target = 7 * columns
+    for position in (1, 2, 3, 0):
+        weights = random_weights(rng)
+        macro, address = sorted(model.beam_words(target, weights))[position % 2]
+        word = model.beam_words(target, weights)[(macro, address)]
+        beats = model.codebook_write_beats(macro, address, word)
+        occasion(6, (1,))
+        stimulus.add(beats[:position])
+        stimulus.reset()
+        stimulus.add(beats[position:], "codebook" if position == 0 else "packet")
+        stimulus.configure(5, 7, 0, 3)
+        occasion(5, (2,))
+        occasion(6, (2,))
+
+    # reset right after a configuration
+    occasion(5, (1,))
+    stimulus.configure(5, 9, 5, 6, clear=True)
+    stimulus.reset()
+    occasion(5, (2,))
+    occasion(5, (1, 1))
+
+    # reset right after an occasion end
+    occasion(6, (3,))
+    stimulus.reset()
+    for user in (5, 6, 1):
+        stimulus.configure(user, 4 * user, 2, 3)
+    for _ in range(3):
+        for user in (5, 6, 1):
+            occasion(user, (1, 2))
+
+    def check(result):
+        segments = result.segments
+        assert len(segments) == 17
+        assert segments[9] == []
+        for position in range(8):
+            reports = [model.decode_report(word) for word in segments[position + 1]]
+            groups = [(report["user"], report["group"]) for report in reports]
+            expected = [(6, 0), (5, 7), (5, 8)]
+            if position == 0:
+                expected = [(5, 0)] + expected
+            assert groups[:len(expected)] == expected, (position, groups)
+        for index in (11, 12, 13, 14):
+            reports = [model.decode_report(word) for word in segments[index]]
+            assert (reports[0]["user"], reports[0]["group"]) == (5, 7)
+        after_configuration = [model.decode_report(word) for word in segments[15]]
+        assert [(report["user"], report["group"]) for report in after_configuration] == [(5, 0), (5, 1), (6, 0)]
+
+    return stimulus, check
+
+
+def case_reset_random(columns, rng):
+    stimulus = Stimulus(columns, rng, noise=True)
+    write_random_codebook(stimulus, rng)
+    users = list(range(0, 64, 5))
+    for user in users:
+        stimulus.configure(user, rng.randrange(64), rng.randint(0, 5), rng.randint(2, 6))
+    setup_items = len(stimulus.items)
+
+    traffic = RandomTraffic(stimulus, rng, users, users[:4])
+    budget = 420
+    while stimulus.vectors < budget:
+        traffic.next_prb(budget)
+        draw = rng.random()
+        if draw < 0.12:
+            user = rng.choice(users)
+            stimulus.configure(user, rng.randrange(64), rng.randint(0, 5), rng.randint(2, 6),
+                               clear=rng.random() < 0.3)
+        elif draw < 0.18:
+            beam = rng.randrange(model.BEAMS)
+            stimulus.write_beam(beam, random_weights(rng))
+        elif draw < 0.24:
+            user = rng.choice(users)
+            beats = stimulus.vector_beats(user, rng.randrange(1024), random_samples(rng),
+                                          occasion_end=True)
+            last = rng.randrange(7)
+            cut = [beat._replace(tlast=False) for beat in beats[:last + 1]]
+            cut[-1] = cut[-1]._replace(tlast=True)
+            stimulus.bad(cut)
+    traffic.finish()
+
+    # place resets at random beats, away from completed writes
+    setup_beats = sum(len(item.beats) for item in stimulus.items[:setup_items])
+    beats, write_ends = stimulus.flatten()
+    allowed = {index for index in range(setup_beats + 40, len(beats) - 200)
+               if not any(0 <= index - end <= RESET_GUARD_BEATS for end in write_ends)}
+    inside_write = []
+    after_configuration = []
+    vector_start = []
+    offset = 0
+    for item in stimulus.items:
+        if item.beats:
+            packet_type = item.beats[0].tuser & 3
+            if item.kind == "codebook":
+                inside_write.extend(offset + position for position in (1, 2, 3))
+            elif packet_type == model.USER_CONFIGURATION:
+                after_configuration.append(offset + 1)
+            elif packet_type == model.SAMPLE_VECTOR and item.kind != "bad":
+                vector_start.append(offset)
+        offset += len(item.beats)
+    chosen = set()
+    for candidates in (inside_write, after_configuration, vector_start):
+        candidates = sorted(allowed.intersection(candidates))
+        chosen.update(rng.sample(candidates, 2))
+    chosen.update(rng.sample(sorted(allowed - chosen), 12 - len(chosen)))
+    stimulus.reset_positions = chosen
+
+    def check(result):
+        assert len(result.segments) >= 9, len(result.segments)
+        assert sum(len(segment) > 0 for segment in result.segments) >= 8
+        discards = [event for event in result.events if event["kind"] == "discard"]
+        assert len(discards) >= 10
+
+    return stimulus, check
+
+
+# back-to-back occasions
+
+def case_back_to_back(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    write_random_codebook(stimulus, rng)
+    for user in range(model.USERS):
+        stimulus.configure(user, rng.randrange(64), rng.randint(0, 4), rng.randint(0, 3))
+
+    def one(user):
+        phase = rng.randrange(1024)
+        stimulus.occasion(user, [[(phase, random_samples(rng))]])
+
+    for index in range(128):
+        one(index % model.USERS)
+    for _ in range(2 * stimulus.groups):
+        one(9)
+    for _ in range(64):
+        one(rng.randrange(model.USERS))
+
+    def check(result):
+        assert len(result.segments[0]) == 128 + 2 * stimulus.groups + 64
+
+    return stimulus, check
+
+
+# codebook contents and timing
+
+def matched_weights(samples, scale):
+    weights = []
+    for xi, xq in samples:
+        wi = clip(div_round(xi * scale, 512), 8)
+        wq = clip(div_round(-xq * scale, 512), 8)
+        weights.append((wi, wq))
+    return weights
+
+
+def case_codebook(columns, rng):
+    stimulus = Stimulus(columns, rng, noise=True)
+    groups = stimulus.groups
+
+    # write first contents and use them
+    write_random_codebook(stimulus, rng)
+    stimulus.configure(21, 0, 2, 4)
+    for _ in range(6):
+        stimulus.occasion(21, [[(rng.randrange(1024), random_samples(rng)) for _ in range(2)]])
+
+    # rewrite every word with weights matched to one sample vector
+    reference_samples = []
+    for _ in range(model.ANTENNAS):
+        magnitude = rng.randint(250, 500)
+        reference_samples.append(rotate((magnitude, 0), rng.randrange(1024)))
+    for beam in range(model.BEAMS):
+        scale = 8 + beam * 2
+        stimulus.write_beam(beam, matched_weights(reference_samples, scale))
+
+    # sweep every group, each stronger than the last
+    stimulus.configure(20, 0, 0, 5, clear=True)
+    for group in range(groups):
+        prb = []
+        for _ in range(2):
+            phase = rng.randrange(1024)
+            prb.append((phase, [rotate(sample, phase) for sample in reference_samples]))
+        stimulus.occasion(20, [prb])
+
+    # sweep a second user with unmatched samples
+    stimulus.configure(22, 16, 3, 3, clear=True)
+    for _ in range(groups):
+        stimulus.occasion(22, [[(rng.randrange(1024), random_samples(rng))]])
+
+    # rewrite words inside one occasion
+    group = 5
+    stimulus.configure(23, group, 1, 3)
+    vectors = [(rng.randrange(1024), random_samples(rng)) for _ in range(4)]
+    stimulus.vector(23, *vectors[0])
+    stimulus.vector(23, *vectors[1])
+    change = model.beam_words(group * columns, random_weights(rng))
+    (macro, address), word = sorted(change.items())[0]
+    stimulus.write_word(macro, address, word)
+    stimulus.vector(23, *vectors[2])
+    stimulus.vector(23, *vectors[3], prb_end=True)
+    change = model.beam_words(group * columns + columns - 1, random_weights(rng))
+    (macro, address), word = sorted(change.items())[1]
+    stimulus.write_word(macro, address, word)
+    stimulus.occasion(23, [[(rng.randrange(1024), random_samples(rng)) for _ in range(3)]])
+    stimulus.configure(23, group, 1, 3)
+    stimulus.occasion(23, [[(rng.randrange(1024), random_samples(rng)) for _ in range(3)]])
+
+    def check(result):
+        events = [event for event in report_events(result) if event["user"] == 20]
+        assert len(events) == groups
+        seen = set()
+        for group, event in enumerate(events):
+            beams = [group * columns + column for column in range(columns)][::-1]
+            assert event["ranks"][:columns] == beams, (group, event["ranks"])
+            seen.update(event["ranks"])
+        assert seen == set(range(model.BEAMS))
+
+    return stimulus, check
+
+
+# hazards between neighbouring packets
+
+def case_hazards(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    write_random_codebook(stimulus, rng)
+    for user in range(1, 9):
+        stimulus.configure(user, 2 * user, 2, 2)
+
+    def vectors(count):
+        return [(rng.randrange(1024), random_samples(rng)) for _ in range(count)]
+
+    # end PRBs of one user 8 cycles apart
+    stimulus.occasion(3, [vectors(1) for _ in range(6)])
+    stimulus.occasion(3, [vectors(2), vectors(1), vectors(1), vectors(3)])
+    for _ in range(3):
+        stimulus.prb(3, vectors(1), "prb")
+        stimulus.prb(4, vectors(1), "prb")
+    stimulus.prb(3, vectors(1), "occasion")
+    stimulus.prb(4, vectors(1), "occasion")
+
+    # configure and clear right after an occasion end
+    for _ in range(6):
+        stimulus.occasion(5, [vectors(2)])
+    stimulus.configure(5, 2, 2, 2)
+    stimulus.occasion(5, [vectors(2)])
+    stimulus.configure(5, 20, 4, 1, clear=True)
+    stimulus.occasion(5, [vectors(1)])
+    stimulus.configure(5, 2, 0, 3)
+    stimulus.occasion(5, [vectors(1), vectors(1)])
+    stimulus.configure(5, 20, 1, 3)
+    stimulus.occasion(5, [vectors(1)])
+
+    # end occasions of one user 8 cycles apart
+    for _ in range(10):
+        stimulus.occasion(7, [vectors(1)])
+    stimulus.configure(7, 0, 1, 2, clear=True)
+    stimulus.occasion(7, [vectors(1)])
+    stimulus.occasion(7, [vectors(1)])
+
+    # rewrite words between neighbouring vectors of one PRB
+    group = 9
+    beam = group * columns
+    stimulus.configure(6, group, 0, 2)
+    words = sorted(model.beam_words(beam, random_weights(rng)).items())
+    stimulus.vector(6, *vectors(1)[0])
+    stimulus.write_word(*words[1][0], words[1][1])
+    stimulus.vector(6, *vectors(1)[0])
+    stimulus.write_word(*words[0][0], words[0][1])
+    stimulus.vector(6, *vectors(1)[0], occasion_end=True)
+    words = sorted(model.beam_words(beam, random_weights(rng)).items())
+    stimulus.write_word(*words[0][0], words[0][1])
+    stimulus.write_word(*words[1][0], words[1][1])
+    stimulus.configure(6, group, 0, 2)
+    stimulus.occasion(6, [vectors(1)])
+
+    def check(result):
+        prbs = [event for event in result.events if event["kind"] == "prb" and event["user"] == 3]
+        reports = [event for event in report_events(result) if event["user"] == 3]
+        assert len(reports) == 3
+        assert len(prbs) == (6 + 4 + 4) * columns
+        user5 = [event for event in report_events(result) if event["user"] == 5]
+        assert not user5[6]["cleared"] and user5[7]["cleared"]
+
+    return stimulus, check
+
+
+# file output
+
+def stimulus_line(beat):
+    value = int(beat.reset_before) << 103 | int(beat.tlast) << 100 | beat.tuser << 80 | beat.tdata
+    return f"{value:026x}"
+
+
+def expected_lines(result):
+    lines = []
+    for segment, reports in enumerate(result.segments):
+        for word in reports:
+            lines.append(f"{segment << 64 | word:020x}")
+    return lines
+
+
+def write_case(directory, name, beats, result):
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    expected = expected_lines(result)
+    with open(os.path.join(path, "stimulus.hex"), "w") as handle:
+        handle.write("\n".join(stimulus_line(beat) for beat in beats) + "\n")
+    with open(os.path.join(path, "expected.hex"), "w") as handle:
+        handle.write("\n".join(expected) + "\n")
+    with open(os.path.join(path, "count.hex"), "w") as handle:
+        handle.write(f"{len(beats):08x}\n{len(expected):08x}\n")
+    return len(expected)
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "occasions": case_occasions,
+    "fullscale": case_fullscale,
+    "framing": case_framing,
+    "reset_beats": case_reset_beats,
+    "reset_random": case_reset_random,
+    "back_to_back": case_back_to_back,
+    "codebook": case_codebook,
+    "hazards": case_hazards,
+}
+
+SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--columns", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+
+    for name in arguments.cases:
+        rng = random.Random(SEEDS[name])
+        stimulus, check = BUILDERS[name](arguments.columns, rng)
+        beats = stimulus.beats()
+        result = run_model(beats, arguments.columns)
+        check(result)
+        reports = write_case(arguments.output, name, beats, result)
+        segments = len(result.segments)
+        print(f"{name:13s} {len(beats):6d} beats {result.vector_count:5d} vectors "
+              f"{reports:4d} reports {segments:3d} segments")
+
+
+if __name__ == "__main__":
+    main()
