@@ -1,0 +1,160 @@
+======================
+Bega-BSE design review
+======================
+
+The plan of Bega-BSE, which *Bega-BSE specification* now states, was reviewed
+before design work from the requirements and the plan alone. The review looked
+for faults in normal operation, at limits, on errors and mode changes, and
+against the budgets. A second reading of the revised plan added three cases,
+RC-1 to RC-3. Each row gives the failing case, its severity, the change made to
+the specification and the test or run that covers it. The specification
+contains every fix.
+
+Bench runs are named by their ``test`` argument. What each run holds is listed
+with the test cases. A row stays open until its run has been seen to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - In an occasion of 3 PRBs nothing opened the occasion, and each PRB end
+       overwrote the sum. Nothing reset the history-cleared bit, and each
+       occasion set the other 62 beams of the user to 0.
+     - high
+     - Event table for the per-user table. The occasion-end vector carries the
+       shifts.
+     - ``test=occasions``
+     - open
+   * - DR-2
+     - A full-scale occasion of 273 PRBs could pass 2^64 and wrap, and a PRB
+       of unbounded length could wrap the coherent sum.
+     - high
+     - 10-bit reference of amplitude 511, saturating 32-bit coherent sum,
+       then ``>>> 13`` and 16-bit saturation before the square. An occasion
+       stays below 2^40.
+     - ``test=fullscale``
+     - open
+   * - DR-3
+     - A reset during beats 0 to 2 of a vector let two more beats in, and after
+       it the ingest counted from the wrong beat. No occasion ended again.
+     - high
+     - TLAST framing, with misframed packets discarded. ``s_axis_tready`` is
+       its register ANDed with ``rst_n``.
+     - ``test=reset_beats``, ``test=framing``, ``test=reset_random``
+     - open
+   * - DR-4
+     - A configuration in the middle of an occasion moved the rest of it to
+       another group, and the mixed sum was credited to the new beams.
+     - medium
+     - The group is fixed when the occasion opens, and the pointer advances
+       then.
+     - ``test=occasions``
+     - open
+   * - DR-5
+     - A vector of a second user inside a PRB read the table of that user while
+       its products went into the sum of the first user.
+     - medium
+     - The ingest tracks the user of the open PRB and processes such a vector
+       as that user.
+     - ``test=occasions``
+     - open
+   * - DR-6
+     - Pointer 40 at B = 2 was truncated in the codebook address. Group 8 was
+       measured while the report said group 40.
+     - medium
+     - The pointer is taken modulo 64 / B.
+     - ``test=occasions``
+     - open
+   * - DR-7
+     - The sizing rule allowed B = 3 or 4, which the memories cannot hold. It
+       compared a synthesized count with a placed target and missed about
+       4,800 hold buffers on the macro inputs.
+     - medium
+     - B is 1 or 2, chosen on the placed count with the hold allowance.
+     - Run record *Trial synthesis*
+     - open
+   * - DR-8
+     - The correlator was sized for full rate, with more partial products than
+       the whole combining array.
+     - medium
+     - One multiplier per column, shared over the 8 cycles of a vector, and a
+       square of the 16-bit coherent result.
+     - Area by unit in the run record *Trial synthesis*
+     - open
+   * - DR-9
+     - Feeding the IR analysis at every M9 strap hides the drop caused by the
+       connection points of the chip, and the drops of block and chip add.
+     - medium
+     - The analysis feeds the block at stated connection points, and the
+       integration notes give the drop of the block alone.
+     - The IR-drop check of sign-off, with the feed points of the integration
+       notes
+     - open
+   * - DR-10
+     - With one-vector occasions, a FIFO shorter than the occasion ends in
+       flight throttles the input although the consumer is always ready.
+     - medium
+     - Depth by the credit rule, 16 entries.
+     - ``test=back_to_back``
+     - open
+   * - DR-11
+     - The 1R1W has ``rclk`` and ``wclk``, so the macros have eight clock pins.
+       A tree script that moved seven pins named ``clk`` left the 1R1W on a
+       separate tree.
+     - low
+     - Each macro is named, and the clock plan counts eight pins on the
+       register tree.
+     - Clock insertion and skew report (``flow/scripts/clock_report.tcl``)
+     - open
+   * - DR-12
+     - A port register on ``scan_en`` would shift chain data onto the
+       scan-enable pins. The 800 ps stage budget holds only between
+       neighbouring flops.
+     - low
+     - ``scan_en`` has a buffer tree and no register. The timing plan gives
+       both stage budgets.
+     - Timing in the ``shift`` mode and the scan shift simulation
+     - open
+   * - DR-13
+     - The filter delivers beams 0 to 3, 16 to 19, 32 to 35 and 48 to 51
+       first. Ties broken by arrival rank beam 16 ahead of beam 4.
+     - low
+     - Ties rank the lower beam index first.
+     - ``test=occasions``
+     - open
+   * - RC-1
+     - After a history clear, the first group measured took its full power and
+       all other beams started at 0. A stronger beam of a later group rose by
+       only (S - P) >>> shift per sweep. It needed about 11 sweeps to lead at
+       shift 4 and never led at shift 11.
+     - high
+     - A measured bit per user and group, cleared with the history. The first
+       measurement of a group after a clear writes S.
+     - ``test=occasions``
+     - open
+   * - RC-2
+     - A vector that turned out truncated had already opened an occasion and
+       advanced the pointer at its first beat. A later occasion of that user
+       was measured on the wrong group.
+     - high
+     - The table and the PRB tracking change only on a good last beat, and the
+       selected group travels with the packet. A discarded packet changes no
+       state.
+     - ``test=framing``, ``test=reset_beats``
+     - open
+   * - RC-3
+     - Both parts of the coherent result can be -32768, which gives a PRB power
+       of 2^31. A 31-bit or signed 32-bit register turns the strongest beam
+       into the weakest.
+     - medium
+     - The bound is at most 2^31, and the power is carried as 32-bit unsigned
+       into the accumulate unit.
+     - ``test=fullscale``
+     - open

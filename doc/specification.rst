@@ -1,0 +1,878 @@
+======================
+Bega-BSE specification
+======================
+
+Overview
+========
+
+Bega-BSE measures the received power of each beam of a 64-beam codebook for up
+to 64 sounding users of a 32-antenna array. It takes one subcarrier vector of
+32 antennas in 8 cycles and forms B beams of it at once. Each beam sum is
+correlated with the sounding reference, the power is summed over the occasion,
+and a first-order filter smooths it per user and beam. At each occasion end the
+block reports the four strongest beams of that user.
+
+The block is one flat ASAP7 hard macro, ``bega_bse``, clocked at 1.0 GHz. The
+chip of a 64T64R radio unit holds two instances, one for each polarization of
+the array. Each instance receives its samples from the extraction block, which
+abuts its west edge, and sends its reports east to the beam-management
+processor on the far side of the die.
+
+You drive the block through one AXI4-Stream input, which carries the sample
+vectors and, in band, the codebook writes and the per-user configuration. You
+receive one 64-bit report per occasion end on an AXI4-Stream output. The ports
+and packet layouts are given in *Bega-BSE interface*.
+
+One vector in 8 cycles is 125 M vectors/s. A 100 MHz carrier at 30 kHz
+spacing needs 273 PRBs x 12 subcarriers x 28,000 symbols/s = 91.7 M vectors/s,
+which leaves 36% of headroom.
+
+Parameters and sizing
+=====================
+
+The package ``bse_pkg`` holds the constants. The top-level parameter
+``COLUMNS`` is the number of beams formed at once, called B below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``COLUMNS`` (B)
+     - 2
+     - Beam columns of the combining array. B = 1 also builds and works.
+   * - ``GROUPS``
+     - 64 / B
+     - Beam groups. Group g holds beams g x B to g x B + B - 1, and one
+       occasion measures one group.
+   * - ``USERS``
+     - 64
+     - Users, each with a table entry and a history.
+   * - ``BEAMS``
+     - 64
+     - Beams of the codebook.
+   * - ``REPORT_DEPTH``
+     - 16
+     - Entries of the report FIFO (see Report credit and FIFO depth).
+
+A full sweep of the codebook takes 64 / B occasions of one user.
+
+Memories
+--------
+
+Seven macros of the PDK hold the state that does not fit in flops. Each one is
+used through a wrapper (``bse_sram_codebook``, ``bse_sram_power`` or
+``bse_rf_occasion``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 7 12 25 12 10
+
+   * - Memory
+     - Macro
+     - Count
+     - Words x bits
+     - Contents of each macro
+     - Size (um)
+     - Inputs
+   * - Codebook
+     - ``fakeram7_64x256``
+     - 2
+     - 64 x 256
+     - 32 beams x 32 antennas x 16-bit weights
+     - 33.25 x 46.8
+     - 264
+   * - Filtered power
+     - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+     - 16 beams x 64 users x 16 bits
+     - 16.72 x 42.0
+     - 74
+   * - Occasion sums
+     - ``fakeregfile_128x64``
+     - 1
+     - 128 x 64, 1R1W
+     - 64 users x 2 columns x 64 bits
+     - 8.36 x 33.6
+     - 144
+
+Each macro is full at B = 2. The seven macros cover about 6,200 um2 and have
+968 inputs, clock pins not counted.
+
+Choice of B
+-----------
+
+The memories allow B = 1 or 2 only. B = 3 does not divide the 64 beams, and
+B = 4 would need 256 occasion sums in a 128-word macro.
+
+The planned size is about 50,000 placed cells plus the seven macros. Cells are
+counted at the first synthesis of the whole RTL at B = 2. The placed count adds
+the scan, hold and repair buffers that the trial placement shows. The input
+hold of 50 ps of the macros needs about five buffers on each of the 968 inputs,
+about 4,800 in all (estimate, from their typical-only timing view). B is set to
+whichever of 1 and 2 comes nearer to the planned size. If neither comes near,
+the planned size is corrected in the documents, and the design is neither
+padded nor cut.
+
+Data flow and units
+===================
+
+Data flows from west to east. Each stage carries a valid bit and a copy of the
+metadata of the vector, and it loads its registers only on that valid, through
+a clock gate. Nothing downstream of the ingest stalls, and each unit takes a
+new input at most once in 8 cycles. Back-pressure exists only at
+``s_axis_tready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Work
+   * - Ingest
+     - ``bse_ingest``
+     - Registers the ports, frames the packets, keeps the per-user table,
+       assembles codebook words and drives ``s_axis_tready`` from the report
+       credit.
+   * - Codebook
+     - ``bse_codebook``
+     - Two codebook macros with their address and write registers, and a
+       256-bit weight register at the edge of each column.
+   * - Combining array
+     - ``bse_array_column`` (x B)
+     - Four lanes of complex multipliers, the lane sum, the accumulation over
+       the 8 beats of a vector and the rounding to 16-bit I/Q.
+   * - Reference
+     - ``bse_reference_table``
+     - Cosine and sine of the phase index of the vector.
+   * - Correlator
+     - ``bse_correlator`` (x B)
+     - Conjugate multiply with the reference on one shared multiplier, the
+       coherent sum over the PRB and the magnitude squared.
+   * - Accumulate
+     - ``bse_accumulate``
+     - Sum of the PRB powers per user and column in the 1R1W macro, and the
+       normalization at the occasion end.
+   * - Filter
+     - ``bse_filter``
+     - First-order filter per user and beam in the four filtered-power macros.
+   * - Ranker
+     - ``bse_ranker``
+     - Top four of the 64 filtered powers of the user.
+   * - Report
+     - ``bse_report``
+     - Report FIFO and the AXI4-Stream master with registered outputs.
+   * - Clock gate
+     - ``bse_clock_gate``
+     - Wrapper of the PDK cell ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its
+       test enable.
+
+The metadata of a vector (``bse_vector_meta_t``, 38 bits) travels with its
+last beat and is valid with ``beat_vector_end``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``user``
+     - 6
+     - Effective user of the vector (see Per-user table).
+   * - ``group``
+     - 6
+     - Beam group measured.
+   * - ``phase``
+     - 10
+     - Reference phase index.
+   * - ``prb_first``
+     - 1
+     - The vector opens its PRB.
+   * - ``prb_end``
+     - 1
+     - The vector closes its PRB, by PRB end or occasion end.
+   * - ``occasion_end``
+     - 1
+     - The vector ends the occasion.
+   * - ``add``
+     - 1
+     - The occasion sum is added to, not written.
+   * - ``cleared``
+     - 1
+     - The history was cleared before this occasion end.
+   * - ``first``
+     - 1
+     - The group has not been measured since the last history clear.
+   * - ``filter_shift``
+     - 4
+     - Filter shift of the user.
+   * - ``norm_shift``
+     - 6
+     - Normalization shift of the user.
+
+Formats and arithmetic
+======================
+
+Results are bit-exact to the reference model. Values are two's
+complement unless they are called unsigned. In the formulas, ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity, and ``>>`` is a
+logical shift right of an unsigned value. ``sat16`` clamps to -32768 to 32767
+and ``sat32`` clamps to -2^31 to 2^31 - 1. A quotient of indices, such as
+b / B, is an integer division.
+
+Samples and weights
+-------------------
+
+A sample x has 10-bit I and Q, each in -512 to 511. A weight w has 8-bit I and
+Q. Because the codebook holds conjugated weights, the lanes multiply without a
+conjugate::
+
+   zr = xi*wi - xq*wq
+   zi = xi*wq + xq*wi
+
+The bit layout of samples and weights in the packets is given in
+*Bega-BSE interface*, section Ingest stream.
+
+Codebook layout
+---------------
+
+Beam b is formed by column c = b mod B of group g = b / B. Each beam is held
+as two words, one for antennas 0 to 15 (h = 0) and one for antennas 16 to 31
+(h = 1). Beam b lies in macro b mod 2 at word address (b / 2) x 2 + h, and
+antenna a uses weight a mod 16 of its word. The layout is the same at B = 1 and
+B = 2. At B = 2, macro c serves column c. At B = 1 the one column reads macro
+g mod 2 at word (g / 2) x 2 + h.
+
+Each column reads its macro at positions 0 and 4 of a vector, with h = 0 and
+h = 1. Beat k of the vector then uses weights 4 x (k mod 4) to
+4 x (k mod 4) + 3, and lane l of beat k (antenna 4k + l) uses weight
+4 x (k mod 4) + l.
+
+Beam sum
+--------
+
+A column adds its four lane products over the 8 beats of a vector into an
+accumulator ``acc`` that loads on beat 0. The beam sum is rounded half up at
+bit 7 and saturated::
+
+   y = sat16((acc + 64) >>> 7)      for each of I and Q
+
+Reference table
+---------------
+
+The reference for phase index k of the 1024-point circle is::
+
+   rc = round(511 * cos(2*pi*k/1024))
+   rs = round(511 * sin(2*pi*k/1024))
+
+Both are 10-bit signed with an amplitude of 511. No exact half occurs on this
+grid, and the model computes the rounding as floor(v + 0.5). The model also
+writes the table that the RTL includes.
+
+Correlator
+----------
+
+Each beam sum is multiplied by the conjugate of the reference::
+
+   pi = yi*rc + yq*rs
+   pq = yq*rc - yi*rs
+
+The coherent sum of each column starts at 0 on the first vector of a PRB and is
+saturated after the add of each vector::
+
+   c = sat32(c + p)      for each of I and Q
+
+On the vector that closes the PRB (PRB end or occasion end), the coherent sum
+is scaled and squared::
+
+   s     = sat16(c >>> 13)      for each of I and Q
+   power = si*si + sq*sq        32-bit unsigned
+
+The power is at most 2^31, which it reaches exactly when both parts of s are
+-32768. It must be carried unsigned into the accumulate unit, because a signed
+or 31-bit register would turn the strongest beam into the weakest.
+
+Occasion sum
+------------
+
+The sum of user u and column c is word u x 2 + c of the 1R1W macro. At B = 1
+only word u x 2 is used. At each PRB end::
+
+   sum = add ? sum + power : power      64-bit unsigned
+
+Normalization
+-------------
+
+At the occasion end, after the power of the closing PRB has been added, the sum
+of each column is scaled to 16 bits::
+
+   S = min(sum >> norm_shift, 65535)    16-bit unsigned, norm_shift 0 to 63
+
+Filter
+------
+
+The filtered power P of user u and beam b is a 16-bit unsigned value. It lies in
+filtered-power macro b / 16, at word u x 4 + (b / 4) mod 4, in lane b mod 4
+(bits 16l + 15 to 16l of the word).
+
+At an occasion end the filter updates the B measured beams b = g x B + c::
+
+   P' = S                              if cleared or first
+   P' = P + ((S - P) >>> filter_shift)  otherwise, S - P as 17-bit signed
+
+The shift is 0 to 15. If the occasion carries ``cleared``, all other beams of
+the user are set to 0 as well. The floor keeps P' between S and P. P' therefore
+stays within 0 to 65535 and needs no saturation.
+
+The filter reads the four words of the user from all four macros in four
+cycles and writes back the word that holds the measured beams. A cleared occasion skips
+the reads and writes all four words of each macro. Either case takes at most
+5 macro cycles, within the 8 cycles between two occasion ends.
+
+Ranking
+-------
+
+The ranker orders the 64 values of the user after the update. A larger P ranks
+higher, and equal values rank the lower beam index first. The ranking key is
+the 22-bit value {P, 63 - b}, and the four largest keys give ranks 0 to 3. The
+index decides ties because the filter delivers the beams in the order of its
+reads (beams 0 to 3, 16 to 19, 32 to 35 and 48 to 51 first), not by index.
+
+Report word
+-----------
+
+A report carries the user and group of the occasion, the beams of ranks 0 to 3,
+the full P of the rank-0 beam and bits 15 to 4 of the P of the rank-1 beam. The
+bit positions are given in *Bega-BSE interface*, section Report stream.
+
+Widths
+------
+
+The widths follow from the bounds below. Products and sums of the array are
+exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Quantity
+     - Bound
+     - Width
+   * - Lane product, each part
+     - Two products of 512 x 128, at most 2^17
+     - 18 bits signed
+   * - Column accumulator
+     - 32 antennas x 2^17 = 2^22
+     - 24 bits signed
+   * - Beam sum
+     - 2^22 >>> 7 = 2^15, clipped to 32767
+     - 16 bits signed
+   * - Conjugate product, each part
+     - 32768 x (abs(rc) + abs(rs)) <= 32768 x 723 < 2^25
+     - 26 bits signed
+   * - Coherent sum
+     - Saturates, after about 90 full-scale vectors
+     - 32 bits signed
+   * - Coherent result s
+     - Saturates, after about 12 full-scale vectors
+     - 16 bits signed
+   * - PRB power
+     - 2 x 2^30 = 2^31
+     - 32 bits unsigned
+   * - Occasion sum
+     - 273 PRBs x 2^31 < 2^40, and a wrap needs 2^33 PRBs
+     - 64 bits unsigned
+   * - S and P
+     - Clipped by the normalization
+     - 16 bits unsigned
+
+Per-user table
+==============
+
+The ingest holds an entry for each of the 64 users in flops with a synchronous
+reset. All reads and updates happen at the ingest in stream order, and no unit
+downstream reads the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 60
+
+   * - Field
+     - Bits
+     - Reset
+     - Meaning
+   * - ``pointer``
+     - 6
+     - 0
+     - Group that the next occasion of the user measures.
+   * - ``group``
+     - 6
+     - 0
+     - Group of the open occasion.
+   * - ``filter_shift``
+     - 4
+     - 0
+     - Shift of the filter.
+   * - ``norm_shift``
+     - 6
+     - 0
+     - Shift of the normalization.
+   * - ``open``
+     - 1
+     - 0
+     - An occasion of the user is open.
+   * - ``has_sum``
+     - 1
+     - 0
+     - The occasion-sum words of the user hold a sum of the open occasion.
+   * - ``cleared``
+     - 1
+     - 1
+     - The history has been cleared since the last occasion end of the user.
+   * - ``measured``
+     - ``GROUPS``
+     - 0
+     - One bit per group, set once the group has been measured since the last
+       history clear.
+
+Beside the table the ingest tracks the open PRB with ``prb_open`` (reset 0) and
+``prb_user``, which is unused while ``prb_open`` is 0.
+
+Reads and commits
+-----------------
+
+At position 0 of a sample vector the ingest chooses the effective user u. It is
+``prb_user`` while a PRB is open, and the TUSER user otherwise. The ingest reads
+entry u and selects the group, which is ``group`` if the occasion is open and
+``pointer`` if not. It also reads ``first`` as the inverse of
+``measured[group]``. Nothing is written at this point. The selected group goes
+with the beats of the vector to the codebook, and the values that were read
+travel with the packet.
+
+The table changes only on the last beat of a good packet, which is the beat at
+the last position of its type (7, 3 or 0) that carries TLAST. A packet that is discarded changes no state
+at all, neither the table, the PRB tracking, the codebook nor the credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Event on a good last beat
+     - Update for user u
+     - Carried with the vector
+   * - Sample vector, ``open`` = 0
+     - ``open`` = 1, ``group`` = selected group, ``pointer`` =
+       (``pointer`` + 1) mod ``GROUPS``
+     - ``group``, ``phase``, ``first``, ``prb_first``
+   * - Sample vector, ``open`` = 1
+     - None
+     - ``group``, ``phase``, ``first``, ``prb_first``
+   * - Sample vector with PRB end or occasion end
+     - ``has_sum`` = 0 at an occasion end and 1 otherwise, ``prb_open`` = 0
+     - ``add`` (``has_sum`` before the update)
+   * - Sample vector with neither flag
+     - ``prb_open`` = 1, ``prb_user`` = u
+     - None
+   * - Sample vector with occasion end
+     - ``open`` = 0, ``cleared`` = 0, ``measured[group]`` = 1, one report
+       credit taken
+     - ``cleared`` and ``first`` (before the update), both shifts
+   * - User configuration
+     - ``pointer`` = TDATA[5:0] mod ``GROUPS``, both shifts, and with TDATA[16]
+       also ``cleared`` = 1 and all ``measured`` bits 0
+     - None
+   * - Codebook write
+     - None (the word is written to its macro)
+     - None
+
+All rows that match a packet apply. ``prb_first`` is the inverse of
+``prb_open`` as read at position 0. A one-vector occasion that starts with ``open`` = 0 both opens and closes. Its
+pointer advances, and ``open`` ends at 0. A configuration applies to the user
+in its TUSER field and is not redirected to the user of an open PRB. It leaves
+``open``, ``group`` and ``has_sum`` unchanged.
+
+The rules have these consequences:
+
+* A configuration changes the group from the next occasion of the user on. An
+  open occasion is measured on one group throughout.
+* The shifts apply to the occasion whose end follows the configuration.
+* A history clear applies to the occasion whose end follows it. An occasion end
+  that has already been ingested keeps the bits that it carries.
+* A vector inside a PRB of another user is processed as the user of the PRB.
+  The table, the codebook group and the sums then agree.
+* The first measurement of each group after a history clear writes S directly.
+  A stronger beam of a later group therefore leads after one sweep.
+
+Report credit and FIFO depth
+============================
+
+The ingest keeps a credit of free entries of the report FIFO. The credit resets
+to ``REPORT_DEPTH``. It drops by one when a good occasion-end vector commits at
+S0 and rises by one when a report moves from the FIFO storage into the output
+register. The ready register loads 1 when the credit after the update of this
+cycle is above 0, and 0 otherwise or in reset. ``s_axis_tready`` is this register
+ANDed with ``rst_n``. Back-pressure on the reports therefore stops the ingest,
+and no beat or report is dropped.
+
+The depth is set so that a consumer that is always ready never throttles the
+input. Let L be the latency in cycles from the commit of an occasion end at S0
+to the write of its report into the FIFO. With one-vector occasions, occasion
+ends come at most once in 8 cycles. At most ceil(L / 8) + 1 credits are then
+held, where the extra one is the report that waits to move into the output
+register. The registered ready lets at most one more beat in after the last
+credit is taken, but that beat cannot end an occasion, because occasion ends are at
+least 8 beats apart. The ready margin is therefore 0, and the rule is::
+
+   REPORT_DEPTH >= max(8, ceil(L / 8) + 1 + 0)
+
+``REPORT_DEPTH`` = 16 meets the rule for any L up to 120 cycles. L is the sum of
+the unit latencies in the table of section Latency, from S0 to the FIFO write.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered at the port
+(``reset_port``), registered again once for each unit instance
+(``reset_<unit>``), and registered a third time inside each unit
+(``reset_local``, replicated as needed). These registers are kept through
+synthesis. Control state (valid bits, counters, the per-user table, the credit
+and the FIFO) is reset from ``reset_local``. Datapath registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Effect, with rst_n first sampled low at edge r
+   * - before r
+     - ``s_axis_tready`` is low as soon as ``rst_n`` falls, through the AND.
+   * - r
+     - ``reset_port`` is set.
+   * - r + 1
+     - All ``reset_<unit>`` registers are set.
+   * - r + 2
+     - All ``reset_local`` registers are set.
+   * - r + 3
+     - Control state is cleared. The ready register and ``m_axis_tvalid`` are
+       low from here on.
+
+The minimum reset is ``rst_n`` low for 4 consecutive edges (r to r + 3). Three
+register levels (port register, per-unit register, unit copy) and the edge at
+which the control state loads the reset make the four. With a shorter pulse,
+``rst_n`` would rise while the ready register is still high, and the ingest
+would take beats that its reset then clears. After ``rst_n`` is first
+sampled high at edge h, the control state of all units leaves reset at edge
+h + 3, and the ready register is set at the same edge.
+
+A reset discards all vectors and reports in flight and returns each user to
+the reset values of the per-user table, with its history cleared. The macros
+keep their contents, and the codebook survives a reset. The occasion sums and
+filtered powers also stay in their macros, but they are never read before they
+are rewritten, because each user starts with ``has_sum`` = 0 and
+``cleared`` = 1. No clear sweep runs after reset for this reason. After power-up
+the codebook contents are undefined until you write them.
+
+The block has one clock and one reset. This reset is therefore the reset of
+its only clock domain. What is seen at the ports during and after a reset is given in
+*Bega-BSE interface*, sections Reset in the middle of a packet, Reports during
+reset and First access after reset.
+
+Latency
+=======
+
+Stage Sn is the n-th cycle after the port register stage S0. The table counts
+the last beat of a vector, which commits its table update at S0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Stage or cycles
+     - Unit
+     - Register at the end of the stage
+   * - S0
+     - Ingest
+     - Port registers, framing and table commit
+   * - S1
+     - Ingest
+     - Beat stream with its group and metadata, assembled codebook word
+   * - S2
+     - Codebook
+     - Address and write registers beside each macro
+   * - S3
+     - Codebook
+     - Macro output, loaded into the weight register at the column edge
+   * - S4
+     - Array column
+     - Column copy of the sample
+   * - S5
+     - Array column
+     - 16 lane products
+   * - S6
+     - Array column
+     - Lane sums
+   * - S7
+     - Array column
+     - 24-bit accumulator
+   * - S8
+     - Array column, reference table
+     - Rounded beam sum, reference cosine and sine with the metadata
+   * - set by the trial synthesis
+     - Correlator
+     - PRB power
+   * - set by the trial synthesis
+     - Accumulate
+     - Normalized sums S of the occasion
+   * - set by the trial synthesis
+     - Filter
+     - Filtered powers of the user, four words
+   * - set by the trial synthesis
+     - Ranker
+     - Report word
+   * - set by the trial synthesis
+     - Report
+     - FIFO entry written
+
+Timing plan
+===========
+
+The block is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells
+and nets, and for hold also at the fast corner. The setup uncertainty is 30 ps
+and the hold uncertainty 8 ps. SLVT cells may be at most 32% of all cells. LVT
+is the base flavour and the first one given to synthesis.
+
+Stage budget
+------------
+
+A stage is the logic between two flops in one cycle. The budget below uses an
+LVT scan flop of the PDK at the slow corner with a typical slew and load. The
+skew between neighbouring flops and the unshared clock path across the block
+are assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Neighbours (ps)
+     - Across the block (ps)
+   * - Clock period
+     - 1000
+     - 1000
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Clock to output of the launching flop
+     - -80
+     - -80
+   * - Setup of the capturing flop
+     - -30
+     - -30
+   * - 5% OCV on the remaining 860 ps
+     - -43
+     - -43
+   * - Skew
+     - -15
+     - -80
+   * - 5% OCV on 120 ps of unshared clock path, both ends
+     - 0
+     - -12
+   * - Logic and wire
+     - about 800
+     - about 725
+
+A 10x8 multiply and its lane sum therefore take one stage each, and no stage
+holds more than one carry chain of 24 bits or more.
+
+Fixed paths
+-----------
+
+Two paths are held to one cycle with no multicycle exception.
+
+1. Valid fan-out. The S1 valid register of the ingest and its pipelined copies
+   reach all enables and clock gates of the array and the correlator in one
+   cycle. The valid of each stage is replicated per column and again, so that
+   no copy drives more than about 32 loads. The copies stand beside the gates
+   that they drive, and synthesis is told to keep them.
+2. Codebook read. The address register at S2 stands beside its macro, and the
+   read data crosses one short wire to the weight register at the column
+   edge. The clock to output of the macro is 218 ps in its typical-only view,
+   and it is derated by 10% to 240 ps. After 30 ps of setup uncertainty, 30 ps of
+   setup, OCV and skew, about 650 ps remain for the wire (estimate, from the
+   typical-only view). Each codebook macro therefore abuts its column, with
+   its pins facing the column.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. Each data
+port has a register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Ports
+     - Budget
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``,
+       ``s_axis_tlast``
+     - Arrive 350 ps after the clock.
+   * - ``s_axis_tready``
+     - Must be out 350 ps before the next edge.
+   * - ``m_axis_tvalid``, ``m_axis_tdata``
+     - Must be out 500 ps before the next edge.
+   * - ``m_axis_tready``
+     - Arrives 500 ps after the clock.
+   * - ``rst_n``
+     - Arrives 500 ps after the clock.
+   * - ``rst_n`` to ``s_axis_tready``
+     - 1000 - 500 - 350 = 150 ps through the AND, the only port-to-port path
+       of the block.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 2 ns each in the shift mode at 100 MHz.
+
+``scan_en`` is not registered. It reaches all scan flops and clock gates through
+a buffer tree, because a port register would shift chain data onto the
+scan-enable pins.
+
+Clocking
+========
+
+The block has one functional clock, ``clk`` at 1.0 GHz. It enters at the north
+center and reaches all register and macro clock pins within 350 ps at the slow
+corner, with at most 80 ps of skew, so that it balances with the neighbours that
+share this clock without synchronizers. The eight macro clock pins (``clk`` of
+the six single-port macros, and ``rclk`` and ``wclk`` of the 1R1W) hang on the
+register tree, not on a separate tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Mode
+     - Clock period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 1000 ps
+     - 0
+     - Operation and scan capture
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Scan shift
+
+Each register bank of a stage is clocked through a ``bse_clock_gate`` that a
+replicated valid copy enables. Control flops (valid bits, counters, the table)
+are not gated. ``scan_en`` drives the test enable of the clock gates and opens
+them while the chains shift.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle whose north-south side is 1.4 times its east-west side.
+The west and east edges are the long ones. Its size follows from a starting
+utilization of 54%, counted over the core with standard cells and macros::
+
+   A_core = (A_cells + A_macros) / 0.54
+   W      = sqrt(A_core / 1.4)
+   H      = 1.4 * W
+
+The macros cover 2 x 33.25 x 46.8 + 4 x 16.72 x 42.0 + 8.36 x 33.6 =
+6,202 um2. With the starting estimate of 6,000 um2 of cells, A_core is about
+22,600 um2, which gives a core of about 127 um by 178 um. The cell area of the
+frozen netlist replaces the estimate at RTL freeze, and the outline is then
+fixed from it.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West edge, middle
+     - Ingest pins, the ingest with its per-user table and the codebook write
+       staging
+   * - North-west and south-west corners
+     - Codebook macros 0 and 1, mirrored so that their pins face east
+   * - Center, north and south halves
+     - Array column 0 (north) and column 1 (south), each against its codebook
+       macro, with its correlator east of it
+   * - Center-east
+     - Reference table, accumulate unit and the 1R1W macro
+   * - East
+     - Filter and ranker between the four filtered-power macros, which form two
+       stacks with their pins facing the logic
+   * - East edge, middle
+     - Report FIFO and the report pins
+   * - North edge, center
+     - Clock pin
+   * - South edge
+     - Scan pins
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Side
+     - Ports
+     - Pins
+   * - West, middle
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``,
+       ``s_axis_tuser``, ``s_axis_tlast``, and ``rst_n`` beside
+       ``s_axis_tready``
+     - 104
+   * - East, middle
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``
+     - 66
+   * - North, center
+     - ``clk``
+     - 1
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry the power grid.
+
+Power grid
+==========
+
+The standard-cell rails run on M1 and M2, and the main grid runs on M8 and M9.
+Straps below M8 are added only where the grid must reach the rails and the
+power pins of the macros on M4. The block is fed at its M9 pins.
+
+Static IR drop must be at most 2% on each rail, which is 12.6 mV at 0.63 V.
+The analysis feeds the block only at the points where the chip connects to its
+M9 pins. The integration notes state these points and the drop of the block
+alone, so that the chip can budget the rest. The analysis uses 2.0 mW for each
+codebook macro, 0.6 mW for the 1R1W and 0.3 mW for each filtered-power macro,
+5.8 mW for the seven macros. The cells take their activity from the sustained
+workload run of the testbench.
+
+Test
+====
+
+All flops are scan flops, in 16 chains of equal length that are stitched by
+placement. The macros are not in the chains. The scan flop of the PDK has only
+an inverted output. A chain therefore inverts at each flop, and the scan shift
+simulation allows for it. The chains exist only in the layout, not in the RTL.
+
+Shift runs at 100 MHz with ``scan_en`` high, which also opens the clock gates.
+Capture runs at the functional period in the ``func`` mode.
