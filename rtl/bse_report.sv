@@ -1,0 +1,104 @@
+// Report FIFO and stream master
+module bse_report (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        result_valid,
+  input  logic [63:0] result_report,
+  input  logic        m_tready,
+  output logic        m_tvalid,
+  output logic [63:0] m_tdata,
+  output logic        report_pop
+);
+
+  localparam int DEPTH = bse_pkg::REPORT_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+  (* keep *) logic reset_local;
+
+  // storage and pointers
+  logic [DEPTH-1:0]        entry_load;
+  logic [DEPTH-1:0]        entry_clk;
+  logic [DEPTH-1:0][63:0]  entry;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    empty;
+
+  // output register
+  logic output_free;
+  logic output_clk;
+
+  // register the reset locally
+  always_ff @(posedge clk) begin
+    reset_local <= reset;
+  end
+
+  // write the next free entry
+  for (genvar i = 0; i < DEPTH; i++) begin : entry_bank
+    assign entry_load[i] = result_valid & (write_pointer == POINTER_BITS'(i));
+
+    bse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= result_report;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // move the oldest entry out when the output register is free or taken
+  assign empty = (count == '0);
+  assign output_free = !m_tvalid | m_tready;
+  assign report_pop = output_free & !empty;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      m_tvalid <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      end
+      if (report_pop) begin
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS+1)'(result_valid) - (POINTER_BITS+1)'(report_pop);
+      if (output_free) begin
+        m_tvalid <= !empty;
+      end
+    end
+  end
+
+  bse_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (report_pop),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_tdata <= entry[read_pointer];
+  end
+
+  // check that the credit keeps the storage from overflowing
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset_local) begin
+      assert (!(result_valid & (count == (POINTER_BITS+1)'(DEPTH))))
+        else $error("report FIFO overflow");
+    end
+  end
+`endif
+
+endmodule
