@@ -1,0 +1,24 @@
+# Layout tool command lines
+
+LAYOUT_THREADS ?= 8
+LAYOUT_TOOL ?= laypnr
+
+# $(call run_layout,STAGE,SCRIPT): run one stage script, log it and time it
+define run_layout
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "== $(1): $(2)"
+	@start=$$(date +%s); \
+	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
+	LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log $(2) \
+	  > $(LAYOUT_DIR)/$(1).out 2>&1; \
+	status=$$?; \
+	grep -E '^(Floorplan|Scan|Macro check|Supply check|Timing|Constraints|Cells|Clock|Route|Antenna|DRC|Design area|Saved|Error)|ERROR' \
+	  $(LAYOUT_DIR)/$(1).out; \
+	if [ $$status -ne 0 ]; then tail -25 $(LAYOUT_DIR)/$(1).out; fi; \
+	echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LAYOUT_DIR)/$(1).log"; \
+	exit $$status
+endef
+
+LAYOUT_TOOL_INPUTS := tools/layout.mk

@@ -1,0 +1,48 @@
+# Synthesis and equivalence targets
+
+SYNTH_DIR ?= build/synth
+COLUMNS ?= 2
+DESIGN_JSON ?= design.json
+PLACE_NETLIST ?= build/layout/3_place.v
+EQCHECK_WALL ?= 1800
+
+SYNTH_NETLIST ?= $(SYNTH_DIR)/bega_bse.synth.v
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+
+.PHONY: synth equiv-synth equiv-place
+
+synth: $(SYNTH_NETLIST)
+
+# Rebuild when the content of a source or COLUMNS changes, not its date
+SYNTH_INPUTS := $(SYNTH_SOURCES) $(wildcard $(addsuffix /*.svh,$(SYNTH_INCLUDES))) $(DESIGN_JSON) tools/synth.tcl flow/constraints/bega_bse.func.sdc
+
+$(SYNTH_DIR)/synth.inputs: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ echo "COLUMNS=$(COLUMNS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== synth: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
+	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no sources in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl -out $(SYNTH_DIR) -columns $(COLUMNS) \
+	  $(addprefix -include ,$(SYNTH_INCLUDES)) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h '^synth:\|^Note: \[FLOW-040\]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.txt
+
+# Prove a netlist in a folder of its own; the checker wants the real path, not the build link
+define run_eqcheck
+	python3 tools/eqcheck/make_job.py --netlist $(1) --stages $(SYNTH_DIR)/stages --work $(2) \
+	  --design $(DESIGN_JSON) --columns $(COLUMNS) --wall $(EQCHECK_WALL)
+	work=$$(realpath $(2)); cd "$$work" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' "$$work/run.log" | sed 's/.*\[eqcheck\] //'; exit $$status
+endef
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(SYNTH_NETLIST),$(SYNTH_DIR)/eqcheck)
+
+equiv-place: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(PLACE_NETLIST),$(SYNTH_DIR)/eqcheck_place)
+
+FORCE:
