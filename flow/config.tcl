@@ -1,0 +1,62 @@
+# Layout settings
+
+# Design
+set design_name bega_bse
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threshold_flavours {L R SL}
+set base_flavour L
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.4
+set core_space 2.16
+set macro_halo {2.16 1.08}
+set site_name asap7sc7p5t
+set tap_distance 25
+
+# Macros
+set occasion_macro_x 0.60
+set power_stack_gap 0.0
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_keepout 4.0
+
+# Power grid
+set rail_width 0.018
+set strap_m7 {width 0.544 pitch 10.8 offset 2.7}
+set macro_strap_m7 {width 0.544 pitch 2.7 offset 0.6}
+set strap_m8 {width 1.6 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 pitch 10.8 offset 2.0}
+set cut_pitch_m2_m7 {0.078 0.078}
+set cut_pitch_m4_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+set supply_pin_layer M9
+
+# Routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_chains 16
+set scan_enable_cluster 24
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.64
+set place_seed 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *ASRH* DHL* DLL*}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_tree_skew 50
+set clock_max_insertion 350
+set clock_max_skew 80
+
+# Timing repair
+set setup_margin 0
+set hold_margin 10

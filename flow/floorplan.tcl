@@ -1,0 +1,192 @@
+# Floorplan
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# Read the netlist
+read_verilog $::env(LAYOUT_NETLIST)
+link_design $design_name
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the core from the cell area, counting each flop as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Make the rows and tracks
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {sqrt($core_area / $core_aspect)}]
+set sites [expr {int(round($core_width / $site_width))}]
+set rows [expr {int(round($core_width * $core_aspect / $row_height))}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Swap the flops for scan flops
+scan_swap_flops
+
+# Find the macros by master
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set codebook_macros [macros_of fakeram7_64x256]
+set power_macros [macros_of fakeram_256x64]
+set occasion_macros [macros_of fakeregfile_128x64]
+if {[llength $codebook_macros] != 2 || [llength $power_macros] != 4 || [llength $occasion_macros] != 1} {
+  error "Floorplan: expected 2 codebook, 4 filtered-power and 1 occasion macros"
+}
+
+# Place a macro with its lower-left corner near x y, on the site grid and with its pins on M4 tracks
+# The signal pins of every macro lie on M4 along one edge, so their y offset fixes the track alignment.
+proc place_on_tracks {inst x y orient x_round y_round} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
+
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      break
+    }
+  }
+  if {$orient eq "MX" || $orient eq "R180"} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+
+  set steps [expr {double($x - [$core xMin]) / $site_width}]
+  set steps [expr {$x_round eq "up" ? ceil($steps) : floor($steps)}]
+  set x [expr {[$core xMin] + int($steps) * $site_width}]
+  set tracks [expr {double($y + $pin_y - $track_origin) / $track_step}]
+  set tracks [expr {$y_round eq "up" ? ceil($tracks) : floor($tracks)}]
+  set y [expr {$track_origin + int($tracks) * $track_step - $pin_y}]
+
+  set dbu [$block getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "Floorplan: %s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+}
+
+set core [$block getCoreArea]
+set core_west [$core xMin]
+set core_south [$core yMin]
+set core_east [$core xMax]
+set core_north [$core yMax]
+
+# Place the codebook macros in the west corners, mirrored so that their pins face their columns
+set codebook_height [[[lindex $codebook_macros 0] getMaster] getHeight]
+place_on_tracks [lindex $codebook_macros 0] $core_west [expr {$core_north - $codebook_height}] MY up down
+place_on_tracks [lindex $codebook_macros 1] $core_west $core_south MY up up
+
+# Place the occasion-sum macro center-east, pins toward the correlators and the accumulate unit
+set occasion [lindex $occasion_macros 0]
+set occasion_height [[$occasion getMaster] getHeight]
+set occasion_x [expr {$core_west + int($occasion_macro_x * ($core_east - $core_west))}]
+place_on_tracks $occasion $occasion_x [expr {($core_south + $core_north - $occasion_height) / 2}] R0 down down
+
+# Stack the filtered-power macros in the east corners, pins toward the filter and ranker
+# The middle of the east edge stays free for the report FIFO and its pins.
+set power_master [[lindex $power_macros 0] getMaster]
+set power_width [$power_master getWidth]
+set power_height [$power_master getHeight]
+set gap [expr {int($power_stack_gap * $dbu)}]
+set power_x [expr {$core_east - $power_width}]
+place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
+place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
+place_on_tracks [lindex $power_macros 2] $power_x [expr {$core_south + $power_height + $gap}] R0 down up
+place_on_tracks [lindex $power_macros 3] $power_x $core_south R0 down up
+check_macros floorplan
+
+# Cut the rows around the macros and insert the narrowest tap of the base flavour
+set tap_master ""
+set tap_width 0
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE_WELLTAP" || ![string match *_$base_flavour [$master getName]]} {
+      continue
+    }
+    if {$tap_master eq "" || [$master getWidth] < $tap_width} {
+      set tap_master [$master getName]
+      set tap_width [$master getWidth]
+    }
+  }
+}
+lassign $macro_halo halo_x halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Build the power grid
+source $flow_dir/pdn.tcl
+
+# Place the pins
+# The ingest pins keep to the west edge between the codebook macros, and the report pins to
+# the east edge between the two filtered-power stacks.
+set die [$block getDieArea]
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set codebook_low [[[lindex $codebook_macros 1] getBBox] yMax]
+set codebook_high [[[lindex $codebook_macros 0] getBBox] yMin]
+set power_low [[[lindex $power_macros 2] getBBox] yMax]
+set power_high [[[lindex $power_macros 1] getBBox] yMin]
+set ingest_pins [lmap port [get_ports {s_axis_* rst_n}] {get_full_name $port}]
+set report_pins [lmap port [get_ports m_axis_*] {get_full_name $port}]
+set_io_pin_constraint -pin_names $ingest_pins -region [format "left:%.3f-%.3f" [um $codebook_low] [um $codebook_high]]
+set_io_pin_constraint -pin_names {s_axis_tready rst_n} -group -order
+set_io_pin_constraint -pin_names $report_pins -region [format "right:%.3f-%.3f" [um $power_low] [um $power_high]]
+
+set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
+set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {[um $die_center] - 0.5}] [expr {[um $die_center] + 0.5}]]
+
+# Give each chain its pins under its own strip: in at a third, out at two thirds
+set strip [expr {double($core_east - $core_west) / $scan_chains}]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  foreach {port share} [list "scan_in\[$i\]" 0.33 "scan_out\[$i\]" 0.67] {
+    set x [um [expr {$core_west + ($i + $share) * $strip}]]
+    set_io_pin_constraint -pin_names [list $port] -region [format "bottom:%.3f-%.3f" [expr {$x - 0.5}] [expr {$x + 0.5}]]
+  }
+}
+set_io_pin_constraint -pin_names scan_en -region [format "bottom:%.3f-%.3f" [expr {[um $die_center] - 0.5}] [expr {[um $die_center] + 0.5}]]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout
+
+# Check and save
+check_macros floorplan
+check_supplies floorplan -floorplanning
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,206 @@
+# Layout setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+source $flow_dir/scan.tcl
+set results_dir $::env(LAYOUT_RESULTS)
+set sdc_file $::env(LAYOUT_SDC)
+file mkdir $results_dir
+
+# Read technology, cells and macros
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $threshold_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Read timing views at the slow and fast corners, or at those that LAYOUT_CORNERS names
+# The macros ship one typical view, which serves at both corners.
+set corners {slow fast}
+if {[info exists ::env(LAYOUT_CORNERS)]} {
+  set corners $::env(LAYOUT_CORNERS)
+}
+define_corners {*}$corners
+foreach {corner process} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
+  foreach flavour $threshold_flavours {
+    set vt ${flavour}VT
+    foreach pattern {
+      AO_%s_%s_nldm_211120.lib.gz
+      INVBUF_%s_%s_nldm_220122.lib.gz
+      OA_%s_%s_nldm_211120.lib.gz
+      SEQ_%s_%s_nldm_220123.lib
+      SIMPLE_%s_%s_nldm_211120.lib.gz
+    } {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $vt $process]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+# Read the functional constraints, failing on any warning
+# A get_* that matches nothing only warns in the timer, so its message is caught here and made an error.
+proc read_constraints {} {
+  global sdc_file platform_dir dont_use_cells clock_wire_layer
+  tee -variable messages [list read_sdc $sdc_file]
+  set faults [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
+  if {[llength $faults] > 0} {
+    foreach line $faults {
+      puts "Constraints: $line"
+    }
+    error "Constraints: [llength $faults] warnings in [file tail $sdc_file]"
+  }
+
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+}
+
+# Fail on untimed endpoints, unclocked registers and loops
+proc check_constraints {stage} {
+  global results_dir
+  tee -file $results_dir/${stage}_check_setup.rpt -variable messages {
+    check_setup -verbose
+  }
+  set faults [regexp -all -inline -line -nocase {^.*warning.*$} $messages]
+  if {[llength $faults] > 0} {
+    foreach line $faults {
+      puts "Timing check: $line"
+    }
+    error "Timing check: constraints leave gaps at $stage"
+  }
+  report_checks -unconstrained -format end -group_path_count 20 -path_delay max > $results_dir/${stage}_unconstrained.rpt
+  puts "Timing check: every endpoint is constrained at $stage"
+}
+
+# Fail on supply pins off their nets and on grid shapes that do not connect
+proc check_supplies {stage args} {
+  set block [ord::get_db_block]
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr floating
+        if {$floating <= 10} {
+          puts "Supply check: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "Supply check: $floating supply pins are not connected at $stage"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  puts "Supply check: every supply pin is on VDD or VSS, and both grids connect"
+}
+
+# Fail on a macro that overlaps another, leaves the core or misses the grids
+proc check_macros {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+  }] ""]
+  set faults 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    if {![$macro isPlaced]} {
+      puts "Macro check: $name is not placed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "Macro check: $name lies outside the core"
+      incr faults
+    }
+    lassign [$macro getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "Macro check: $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $macros {
+      if {$other eq $macro || [$other getName] < $name} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        puts "Macro check: $name overlaps [$other getName]"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "Macro check: $faults faults at $stage"
+  }
+  puts "Macro check: [llength $macros] macros placed, on grid, inside the core, apart"
+}
+
+# Write the database and a DEF of the stage
+proc save_stage {stage} {
+  global results_dir
+  write_db $results_dir/$stage.odb
+  write_def $results_dir/$stage.def
+  puts "Saved $results_dir/$stage.odb"
+}
+
+# Report setup and hold at both corners, with the worst paths of each
+proc report_stage_timing {stage} {
+  global results_dir
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+    puts [format "Timing: %s corner, setup worst slack %.1f ps, TNS %.1f ps, hold worst slack %.1f ps, TNS %.1f ps" \
+      $corner $setup $setup_tns $hold $hold_tns]
+  }
+  report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $results_dir/${stage}_paths.rpt
+  report_checks -corner slow -path_delay max -group_path_count 50 -format end > $results_dir/${stage}_endpoints.rpt
+  report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $results_dir/${stage}_hold_paths.rpt
+  report_checks -corner fast -path_delay min -group_path_count 50 -format end > $results_dir/${stage}_hold.rpt
+}
+
+# Count the cells by threshold flavour, against the SLVT share of the specification
+proc report_cell_flavours {} {
+  set flavours [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  set cells [::tcl::mathop::+ {*}[dict values $flavours]]
+  puts [format "Cells: %d placed, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    [expr {100.0 * [dict get $flavours L] / $cells}] [expr {100.0 * [dict get $flavours R] / $cells}] \
+    [expr {100.0 * [dict get $flavours SL] / $cells}]]
+}
+
+# Write the netlist without taps and fillers
+proc save_netlist {stage} {
+  global results_dir
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} && [lsearch -exact $physical [$master getName]] < 0} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical $results_dir/$stage.v
+}
