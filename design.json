@@ -40,7 +40,9 @@
       "+test=reset_random",
       "+test=back_to_back",
       "+test=codebook",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=sweeps",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

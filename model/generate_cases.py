@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -19,10 +20,10 @@ DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases")
 RESET_GUARD_BEATS = 16
 
 CASES = ("workload", "occasions", "fullscale", "framing", "reset_beats", "reset_random",
-         "back_to_back", "codebook", "hazards")
+         "back_to_back", "codebook", "hazards", "sweeps", "ties")
 
 
-# small arithmetic helpers
+# small arithmetic functions
 
 def div_round(numerator, denominator):
     return (2 * numerator + denominator) // (2 * denominator)
@@ -660,6 +661,22 @@ def case_framing(columns, rng):
 
 # resets
 
+SPARE_USERS = range(40, 48)
+DISTANCES = 72
+
+
+def settle(stimulus, rng, beats=64):
+    # Send packets that make no report, so that the reports of the occasions
+    # before them come out before the next reset.
+    for index in range(beats):
+        if index % 2:
+            data = rng.getrandbits(17)
+            stimulus.add([Beat(data, model.tuser_field(model.RESERVED, rng.randrange(64)), True)])
+        else:
+            stimulus.configure(rng.choice(SPARE_USERS), rng.randrange(64), rng.randint(0, 15),
+                               rng.randrange(64), rng.random() < 0.5)
+
+
 def case_reset_beats(columns, rng):
     stimulus = Stimulus(columns, rng)
     write_random_codebook(stimulus, rng)
@@ -678,6 +695,7 @@ def case_reset_beats(columns, rng):
     # reset before each position of a vector
     for position in range(8):
         occasion(6, (1,))
+        settle(stimulus, rng)
         stimulus.vector(5, rng.randrange(1024), random_samples(rng))
         stimulus.vector(5, rng.randrange(1024), random_samples(rng))
         beats = stimulus.vector_beats(5, rng.randrange(1024), random_samples(rng), occasion_end=True)
@@ -690,6 +708,7 @@ def case_reset_beats(columns, rng):
         occasion(5, (1,))
 
     # reset twice within one vector
+    settle(stimulus, rng)
     beats = stimulus.vector_beats(6, rng.randrange(1024), random_samples(rng), occasion_end=True)
     stimulus.reset()
     stimulus.add(beats[:1])
@@ -705,6 +724,7 @@ def case_reset_beats(columns, rng):
         word = model.beam_words(target, weights)[(macro, address)]
         beats = model.codebook_write_beats(macro, address, word)
         occasion(6, (1,))
+        settle(stimulus, rng)
         stimulus.add(beats[:position])
         stimulus.reset()
         stimulus.add(beats[position:], "codebook" if position == 0 else "packet")
@@ -714,12 +734,14 @@ def case_reset_beats(columns, rng):
 
     # reset right after a configuration
     occasion(5, (1,))
+    settle(stimulus, rng)
     stimulus.configure(5, 9, 5, 6, clear=True)
     stimulus.reset()
     occasion(5, (2,))
     occasion(5, (1, 1))
 
     # reset right after an occasion end
+    settle(stimulus, rng)
     occasion(6, (3,))
     stimulus.reset()
     for user in (5, 6, 1):
@@ -728,9 +750,19 @@ def case_reset_beats(columns, rng):
         for user in (5, 6, 1):
             occasion(user, (1, 2))
 
+    # reset at each distance behind an occasion end, so that the reset meets the
+    # occasion at every stage between the ingest and the report
+    for distance in range(DISTANCES):
+        occasion(5 + distance % 2, ((1,), (2, 1))[distance % 3 == 0])
+        settle(stimulus, rng, distance)
+        stimulus.reset()
+    occasion(5, (1, 1))
+    occasion(6, (2,))
+
     def check(result):
         segments = result.segments
-        assert len(segments) == 17
+        assert len(segments) == 17 + DISTANCES
+        assert all(len(segment) == 1 for segment in segments[17:-1])
         assert segments[9] == []
         for position in range(8):
             reports = [model.decode_report(word) for word in segments[position + 1]]
@@ -979,6 +1011,391 @@ def case_hazards(columns, rng):
     return stimulus, check
 
 
+# every user through its table entry
+
+def half_weights(beam, weight):
+    # Each column listens to one half of the array, so the two beams of a group
+    # take their levels from the two halves of the sample vector.
+    half = beam % 2
+    return [weight if antenna // 16 == half else (0, 0) for antenna in range(model.ANTENNAS)]
+
+
+def half_samples(amplitudes, phase):
+    return [rotate((amplitudes[antenna // 16], 0), phase) for antenna in range(model.ANTENNAS)]
+
+
+def polar_weight(magnitude, angle):
+    return (round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle)))
+
+
+SWEEP_WEIGHT = 120
+
+
+def sweep_weight(rng):
+    # Take a weight of nearly the same magnitude for every beam, so that equal
+    # samples give nearly equal powers.
+    while True:
+        weight = polar_weight(SWEEP_WEIGHT, rng.uniform(0, 2 * math.pi))
+        if abs(weight[0] ** 2 + weight[1] ** 2 - SWEEP_WEIGHT ** 2) < 40:
+            return weight
+
+
+def occasion_power(weight, amplitude, phases):
+    # Add the PRB powers of one beam for one amplitude on its half. The other half
+    # has zero weights, so the beam sum is 16 equal lane products.
+    total = 0
+    for prb in phases:
+        coherent = (0, 0)
+        for phase in prb:
+            zr, zi = model.lane_product(rotate((amplitude, 0), phase), weight)
+            beam = model.beam_round(16 * zr), model.beam_round(16 * zi)
+            coherent = model.coherent_add(coherent, model.conjugate_product(beam, model.reference(phase)))
+        total += model.prb_power(coherent)
+    return total
+
+
+def target_amplitude(weight, power, phases):
+    # Find the amplitude whose occasion power comes nearest the target.
+    low, high = 1, 511
+    while low < high:
+        middle = (low + high) // 2
+        if occasion_power(weight, middle, phases) < power:
+            low = middle + 1
+        else:
+            high = middle
+    if low > 1 and (power - occasion_power(weight, low - 1, phases)
+                    < occasion_power(weight, low, phases) - power):
+        return low - 1
+    return low
+
+
+class SweepTraffic:
+
+    def __init__(self, stimulus, rng, weights):
+        self.stimulus = stimulus
+        self.rng = rng
+        self.weights = weights
+        self.groups = stimulus.groups
+        self.pointer = [0] * model.USERS
+        self.shift = [0] * model.USERS
+        self.norm = [0] * model.USERS
+        self.configurable = False
+
+    def configure(self, user, pointer, filter_shift, norm_shift, clear=False):
+        self.pointer[user] = pointer % self.groups
+        self.shift[user] = filter_shift
+        self.norm[user] = norm_shift
+        self.stimulus.configure(user, pointer, filter_shift, norm_shift, clear)
+
+    def restate(self, user):
+        # Write the values that the entry already holds, which must leave it unchanged.
+        self.stimulus.configure(user, self.pointer[user], self.shift[user], self.norm[user])
+
+    def occasion_prbs(self, user, powers, shape):
+        # Set each half's amplitude so that its beam reaches its power over the
+        # whole occasion, and use two vectors where one full-scale vector falls short.
+        group = self.pointer[user]
+        beams = [group * self.stimulus.columns + column for column in range(self.stimulus.columns)]
+        targets = [power * (1 << self.norm[user]) for power in powers]
+        while True:
+            phases = [[self.rng.randrange(1024) for _ in range(vectors)] for vectors in shape]
+            amplitudes = [0, 0]
+            for beam, target in zip(beams, targets):
+                amplitudes[beam % 2] = target_amplitude(self.weights[beam][16 * (beam % 2)], target, phases)
+            if max(amplitudes) < 500 or shape != (1,):
+                break
+            shape = (2,)
+        return [[(phase, half_samples(amplitudes, phase)) for phase in prb] for prb in phases]
+
+    def shape(self, multi):
+        if not multi:
+            return (1,)
+        return tuple(self.rng.randint(1, 3) for _ in range(self.rng.randint(2, 3)))
+
+    def round(self, users, powers, multi_users=(), pair_chance=0.0, restate_chance=0.0):
+        occasions = []
+        for user in users:
+            shape = self.shape(user in multi_users)
+            occasions.append((user, self.occasion_prbs(user, powers(user), shape)))
+        index = 0
+        while index < len(occasions):
+            pair = occasions[index:index + 2]
+            if len(pair) == 2 and min(len(prbs) for _, prbs in pair) > 1 and self.rng.random() < pair_chance:
+                self.interleave(pair, restate_chance)
+                index += 2
+            else:
+                self.interleave(pair[:1], restate_chance)
+                index += 1
+
+    def interleave(self, occasions, restate_chance):
+        # Run the occasions PRB by PRB, and restate other entries between the PRBs.
+        for user, _ in occasions:
+            self.pointer[user] = (self.pointer[user] + 1) % self.groups
+        length = max(len(prbs) for _, prbs in occasions)
+        for index in range(length):
+            for user, prbs in occasions:
+                if index >= len(prbs):
+                    continue
+                close = "occasion" if index == len(prbs) - 1 else "prb"
+                self.stimulus.prb(user, prbs[index], close)
+                if close == "prb" and self.configurable and self.rng.random() < restate_chance:
+                    others = [other for other in range(model.USERS) if other != user]
+                    for other in self.rng.sample(others, self.rng.randint(1, 3)):
+                        self.restate(other)
+                    if self.rng.random() < 0.5:
+                        self.restate(user)
+
+
+def case_sweeps(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    groups = stimulus.groups
+    weights = []
+    for beam in range(model.BEAMS):
+        weights.append(half_weights(beam, sweep_weight(rng)))
+        stimulus.write_beam(beam, weights[-1])
+    traffic = SweepTraffic(stimulus, rng, weights)
+    users = list(range(model.USERS))
+
+    def shuffled():
+        order = list(users)
+        rng.shuffle(order)
+        return order
+
+    def rising(start, ratio, step, column_one):
+        # Make the newest group the strongest, so that its two beams take ranks 0 and 1.
+        def powers(user):
+            level = start * ratio ** step * rng.uniform(0.995, 1.005)
+            return [level, level * column_one]
+        return powers
+
+    # sweep every user from its reset values, and come back to group 0
+    for step in range(groups + 1):
+        column_one = 1.03 if step % 5 == 2 else 0.96
+        multi = set(user for user in users if (user + step) % 8 == 0)
+        traffic.round(shuffled(), rising(1000, 45 ** (1 / groups), step, column_one), multi, pair_chance=0.5)
+
+    # clear every user and sweep it twice with its own shifts
+    traffic.configurable = True
+    for user in shuffled():
+        traffic.configure(user, rng.randrange(64), rng.randint(1, 3), rng.randint(0, 2), clear=True)
+    for step in range(groups):
+        column_one = 1.025 if step % 7 == 3 else 0.975
+        multi = set(user for user in users if (user + 3 * step) % 11 == 0)
+        traffic.round(shuffled(), rising(800, 7.6 ** (1 / groups), step, column_one), multi, 0.5, 0.5)
+    for step in range(groups):
+        column_one = 1.003 if step % 6 == 1 else 0.997
+        multi = set(user for user in users if (user + 5 * step) % 9 == 0)
+        level = 48000 + 17000 * step // groups
+        traffic.round(shuffled(), lambda user, level=level, column_one=column_one:
+                      [level, level * column_one], multi, 0.5, 0.5)
+
+    # return every user to its reset values
+    stimulus.reset()
+    traffic = SweepTraffic(stimulus, rng, weights)
+    for step in range(2):
+        traffic.round(shuffled(), rising(2000, 1.5, step, 0.9), set(users[step::2]), 0.5)
+
+    def check(result):
+        events = report_events(result)
+        for user in users:
+            own = [event for event in events if event["user"] == user]
+            assert len(own) == 3 * groups + 3, (user, len(own))
+            first = [event["group"] for event in own[:groups + 1]]
+            assert first == list(range(groups)) + [0], (user, first)
+            assert own[0]["cleared"] and own[groups + 1]["cleared"] and own[-2]["cleared"]
+            assert [event["group"] for event in own[-2:]] == [0, 1]
+        lead = [set(event["ranks"][:columns]) == set(event["beams"]) for event in events]
+        assert sum(lead) >= 0.85 * len(events), sum(lead) / len(events)
+        levels = [level for event in events for level in event["levels"]]
+        assert sum(level == 65535 for level in levels) < 0.01 * len(levels)
+        prbs = [event for event in result.events if event["kind"] == "prb"]
+        added = {event["user"] for event in prbs if event["total"] != event["power"]}
+        assert added == set(users), sorted(set(users) - added)
+
+        # count reports led by the last column after a PRB of several vectors
+        length = {}
+        longest = {}
+        led = 0
+        for event in result.events:
+            user = event.get("user")
+            if event["kind"] == "vector" and event["beam"] % columns == 0:
+                length[user] = length.get(user, 0) + 1
+                longest[user] = max(longest.get(user, 0), length[user])
+            elif event["kind"] == "prb" and event["beam"] % columns == 0:
+                length[user] = 0
+            elif event["kind"] == "report":
+                if longest.get(user, 0) > 1 and event["ranks"][0] == event["beams"][-1]:
+                    led += 1
+                longest[user] = 0
+        assert columns == 1 or led >= 100, led
+
+    return stimulus, check
+
+
+# equal filtered powers across lanes, words and macros
+
+TIE_WEIGHT = (90, 40)
+TIE_AMPLITUDES = (0, 40, 75, 110, 150, 200, 260)
+
+
+def tie_patterns(rng):
+    top = len(TIE_AMPLITUDES) - 1
+    patterns = []
+
+    # give every beam one level, then lift one beam above the rest
+    patterns.append({beam: 3 for beam in range(model.BEAMS)})
+    for lifted in (63, 42, 21, 0):
+        levels = {beam: 2 for beam in range(model.BEAMS)}
+        levels[lifted] = 4
+        patterns.append(levels)
+
+    # lead with a pair whose beam indices differ in one bit
+    for bit in range(6):
+        for _ in range(4):
+            low = rng.choice([beam for beam in range(model.BEAMS) if not beam >> bit & 1])
+            levels = {low: top, low | 1 << bit: top}
+            for beam in rng.sample(range(model.BEAMS), 6):
+                levels.setdefault(beam, rng.randint(1, 3))
+            patterns.append(levels)
+
+    # lead with every beam of one macro, one word or one lane
+    for part in range(4):
+        for members in ([16 * part + index for index in range(16)],
+                        [16 * macro + 4 * part + lane for macro in range(4) for lane in range(4)],
+                        [4 * index + part for index in range(16)]):
+            levels = {beam: top - 1 for beam in members}
+            for beam in rng.sample(range(model.BEAMS), 5):
+                levels.setdefault(beam, rng.randint(1, top - 2))
+            patterns.append(levels)
+
+    # lead with tied beams on both sides of every merge of the ranker: the lanes
+    # of one macro word, two macros of one word, and two neighbouring words
+    def index(macro, word, lane):
+        return 16 * macro + 4 * word + lane
+
+    sides = []
+    for macro in range(4):
+        for word in range(4):
+            sides.append([index(macro, word, lane) for lane in range(4)])
+    for half in range(2):
+        for word in range(4):
+            sides.append([index(macro, word, lane) for macro in (2 * half, 2 * half + 1)
+                          for lane in range(4)])
+    for pair in range(2):
+        sides.append([index(macro, word, lane) for macro in range(4)
+                      for word in (2 * pair, 2 * pair + 1) for lane in range(4)])
+    for members in sides:
+        levels = {beam: top - 1 for beam in members}
+        for beam in rng.sample(range(model.BEAMS), 4):
+            levels.setdefault(beam, rng.randint(1, top - 2))
+        patterns.append(levels)
+
+    # tie the last place between the two lists of a merge, at each position of
+    # the merge, with the later list ahead in the lower index bits
+    cuts = []
+    for half in range(2):
+        for position in range(4):
+            word = rng.randrange(4)
+            lanes = sorted(rng.sample(range(4), 2))
+            first = index(2 * half, word, lanes[1])
+            second = index(2 * half + 1, word, lanes[0])
+            cuts.append((position, first, second,
+                         [index(2 * half, word, lane) for lane in range(4)],
+                         [index(2 * half + 1, word, lane) for lane in range(4)]))
+    for position in range(4):
+        word = rng.randrange(4)
+        first = index(1, word, rng.randrange(4))
+        second = index(2, word, rng.randrange(4))
+        cuts.append((position, first, second,
+                     [index(macro, word, lane) for macro in (0, 1) for lane in range(4)],
+                     [index(macro, word, lane) for macro in (2, 3) for lane in range(4)]))
+    for pair in range(2):
+        for position in range(4):
+            macro = rng.randrange(4)
+            lanes = sorted(rng.sample(range(4), 2))
+            first = index(macro, 2 * pair, lanes[1])
+            second = index(macro, 2 * pair + 1, lanes[0])
+            cuts.append((position, first, second,
+                         [index(m, 2 * pair, lane) for m in range(4) for lane in range(4)],
+                         [index(m, 2 * pair + 1, lane) for m in range(4) for lane in range(4)]))
+    for position in range(4):
+        macro = rng.randrange(4)
+        first = index(macro, 1, rng.randrange(4))
+        second = index(macro, 2, rng.randrange(4))
+        cuts.append((position, first, second,
+                     [index(m, word, lane) for m in range(4) for word in (0, 1) for lane in range(4)],
+                     [index(m, word, lane) for m in range(4) for word in (2, 3) for lane in range(4)]))
+    for position, first, second, first_side, second_side in cuts:
+        levels = {first: top - 2, second: top - 2}
+        for beam in rng.sample([beam for beam in first_side if beam != first], position):
+            levels[beam] = rng.randint(top - 1, top)
+        for beam in rng.sample([beam for beam in second_side if beam != second], 3 - position):
+            levels[beam] = rng.randint(top - 1, top)
+        for beam in rng.sample(range(model.BEAMS), 6):
+            levels.setdefault(beam, rng.randint(0, top - 3))
+        patterns.append(levels)
+
+    # mix three levels on both sides, so that ties fall where the merges cut
+    for members in sides + [list(range(model.BEAMS))]:
+        for _ in range(3):
+            levels = {beam: rng.randint(top - 2, top) for beam in members}
+            for beam in rng.sample(range(model.BEAMS), 4):
+                levels.setdefault(beam, rng.randint(1, top - 3))
+            patterns.append(levels)
+
+    # lead with random sets, over levels with many ties
+    for _ in range(20):
+        levels = {beam: top for beam in rng.sample(range(model.BEAMS), rng.randint(2, 10))}
+        for beam in rng.sample(range(model.BEAMS), rng.randint(4, 24)):
+            levels.setdefault(beam, rng.randint(0, top - 1))
+        patterns.append(levels)
+    return patterns
+
+
+def case_ties(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    for beam in range(model.BEAMS):
+        stimulus.write_beam(beam, half_weights(beam, TIE_WEIGHT))
+    patterns = tie_patterns(rng)
+    finals = []
+    reports = 0
+    for index, levels in enumerate(patterns):
+        user = (7 * index + 3) % model.USERS
+        measured = sorted({beam_group(beam, columns) for beam in levels})
+        rng.shuffle(measured)
+        stimulus.configure(user, measured[0], rng.randint(0, 3), 0, clear=True)
+        for group in measured:
+            stimulus.configure(user, group, rng.randint(0, 3), 0)
+            amplitudes = [0, 0]
+            for column in range(columns):
+                beam = group * columns + column
+                amplitudes[beam % 2] = TIE_AMPLITUDES[levels.get(beam, 0)]
+            # Keep phase 0, since the rounding of a rotated sample depends on the phase.
+            stimulus.occasion(user, [[(0, half_samples(amplitudes, 0))]])
+        reports += len(measured)
+        finals.append((reports - 1, user, levels))
+
+    def check(result):
+        events = report_events(result)
+        for position, user, levels in finals:
+            event = events[position]
+            assert event["user"] == user
+            # Equal levels must give equal powers and higher levels higher ones.
+            powers = {}
+            for beam in range(model.BEAMS):
+                powers.setdefault(levels.get(beam, 0), set()).add(event["values"][beam])
+            assert all(len(values) == 1 for values in powers.values()), powers
+            ordered = [powers[level].pop() for level in sorted(powers)]
+            assert ordered == sorted(set(ordered)), ordered
+            expected = sorted(range(model.BEAMS), key=lambda beam: (-levels.get(beam, 0), beam))
+            assert event["ranks"] == expected[:4], (user, event["ranks"], expected[:4])
+        ties = sum(event["values"][event["ranks"][0]] == event["values"][event["ranks"][1]]
+                   for event in events)
+        assert ties > len(events) // 2, (ties, len(events))
+
+    return stimulus, check
+
+
 # file output
 
 def stimulus_line(beat):
@@ -1017,6 +1434,8 @@ BUILDERS = {
     "back_to_back": case_back_to_back,
     "codebook": case_codebook,
     "hazards": case_hazards,
+    "sweeps": case_sweeps,
+    "ties": case_ties,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

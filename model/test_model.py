@@ -97,6 +97,11 @@ check("rank ties across macros", model.rank(values), [4, 5, 16, 48])
 values = [0] * 64
 values[63] = 1
 check("rank one above", model.rank(values), [63, 0, 1, 2])
+for bit in range(6):
+    values = [3] * 64
+    low = 0b101010 & ~(1 << bit)
+    values[low] = values[low | 1 << bit] = 9
+    check(f"rank tie across index bit {bit}", model.rank(values)[:3], [low, low | 1 << bit, 0])
 check("report word", model.report_word(5, 7, [63, 0, 1, 2], [0x1234] + [0] * 62 + [0xABCD]),
       5 << 58 | 7 << 52 | 63 << 46 | 0 << 40 | 1 << 34 | 2 << 28 | 0xABCD << 12 | 0x123)
 
@@ -140,6 +145,19 @@ for shift in (4, 11):
     report = one_vector_occasion(state, 7, [(128, 0)] * 32)
     check(f"sweep shift {shift} filter down", (report["ranks"], state.filtered[7][0]),
           ([40, 0, 2, 3], 953 if shift == 4 else 999))
+
+# use a user that was never configured: pointer 0, both shifts 0
+state = model.BseModel(2, trace=True)
+for beam in range(64):
+    write_beam(state, beam, summed_weights(16 + beam, 8))
+first = one_vector_occasion(state, 30, [(100, 0)] * 32)
+power = [event["power"] for event in state.events if event["kind"] == "prb"][0]
+check("defaults first report", (first["group"], first["ranks"][0], first["power0"]), (0, 0, power))
+check("defaults clear the other beams", state.filtered[30][2:], [0] * 62)
+reports = [one_vector_occasion(state, 30, [(104 + 4 * index, 0)] * 32) for index in range(32)]
+check("defaults wrap to group 0", (reports[30]["group"], reports[31]["group"]), (31, 0))
+level = [event["total"] for event in state.events if event["kind"] == "prb"][-2]
+check("defaults filter shift 0", (state.filtered[30][0], level < 65535), (level, True))
 
 # discard packets without a state change
 state = model.BseModel(2)

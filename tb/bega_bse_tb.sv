@@ -21,6 +21,8 @@ module bega_bse_tb;
   localparam int RUN_BACK_TO_BACK = 6;
   localparam int RUN_CODEBOOK     = 7;
   localparam int RUN_HAZARDS      = 8;
+  localparam int RUN_SWEEPS       = 9;
+  localparam int RUN_TIES         = 10;
 
   // design ports
   logic        clk           = 1'b0;
@@ -154,6 +156,8 @@ module bega_bse_tb;
       "back_to_back": run = RUN_BACK_TO_BACK;
       "codebook":     run = RUN_CODEBOOK;
       "hazards":      run = RUN_HAZARDS;
+      "sweeps":       run = RUN_SWEEPS;
+      "ties":         run = RUN_TIES;
       default: begin
         $display("BENCH FAIL %s: unknown run", test_name);
         $fatal(1, "unknown run %s", test_name);
