@@ -244,8 +244,29 @@ module bse_accumulate #(
 
   // check that a PRB arrives only after the previous one is written
 `ifndef SYNTHESIS
+  // hold the checks until a full reset has ended
+  // The state before it is random. So are the reset flops, which can pass a
+  // short pulse to this unit alone, so only four reset cycles in a row count.
+  logic [1:0] reset_cycles;
+  logic       checking;
+
+  initial begin
+    reset_cycles = '0;
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_local) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !reset_local) begin
       assert (!(power_valid & (|{read_step, data_step, sum_step, write_step})))
         else $error("PRB power before the previous one is written");
     end

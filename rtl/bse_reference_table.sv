@@ -104,8 +104,29 @@ module bse_reference_table
 
   // check the input spacing
 `ifndef SYNTHESIS
+  // hold the checks until a full reset has ended
+  // The state before it is random. So are the reset flops, which can pass a
+  // short pulse to this unit alone, so only four reset cycles in a row count.
+  logic [1:0] reset_cycles;
+  logic       checking;
+
+  initial begin
+    reset_cycles = '0;
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_local) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !reset_local) begin
       assert (!(vector_valid & |valid_copy[8:2]))
         else $error("vector within 8 cycles of the previous one");
     end

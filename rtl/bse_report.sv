@@ -28,6 +28,7 @@ module bse_report (
 
   // output register
   logic output_free;
+  logic output_load;
   logic output_clk;
 
   // register the reset locally
@@ -58,7 +59,7 @@ module bse_report (
   // move the oldest entry out when the output register is free or taken
   assign empty = (count == '0);
   assign output_free = !m_tvalid | m_tready;
-  assign report_pop = output_free & !empty;
+  assign output_load = output_free & !empty;
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
@@ -70,19 +71,30 @@ module bse_report (
       if (result_valid) begin
         write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
-      if (report_pop) begin
+      if (output_load) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS+1)'(result_valid) - (POINTER_BITS+1)'(report_pop);
+      count <= count + (POINTER_BITS+1)'(result_valid) - (POINTER_BITS+1)'(output_load);
       if (output_free) begin
         m_tvalid <= !empty;
       end
     end
   end
 
+  // return the credit one cycle after the entry leaves
+  // The register keeps m_tready off the path across the die to the ingest's
+  // ready. A late return only leaves the credit lower than the free entries.
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      report_pop <= 1'b0;
+    end else begin
+      report_pop <= output_load;
+    end
+  end
+
   bse_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (report_pop),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -93,8 +105,29 @@ module bse_report (
 
   // check that the credit keeps the storage from overflowing
 `ifndef SYNTHESIS
+  // hold the checks until a full reset has ended
+  // The state before it is random. So are the reset flops, which can pass a
+  // short pulse to this unit alone, so only four reset cycles in a row count.
+  logic [1:0] reset_cycles;
+  logic       checking;
+
+  initial begin
+    reset_cycles = '0;
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_local) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !reset_local) begin
       assert (!(result_valid & (count == (POINTER_BITS+1)'(DEPTH))))
         else $error("report FIFO overflow");
     end
