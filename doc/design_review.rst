@@ -10,8 +10,9 @@ RC-1 to RC-3. Each row gives the failing case, its severity, the change made to
 the specification and the test or run that covers it. The specification
 contains every fix.
 
-Bench runs are named by their ``test`` argument. What each run holds is listed
-with the test cases. A row stays open until its run has been seen to pass.
+Bench runs are named by their ``test`` argument. The testbench has eleven runs,
+and what each one holds is listed with the test cases. A row stays open until
+its runs or its run record have been seen to pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ with the test cases. A row stays open until its run has been seen to pass.
      - high
      - Event table for the per-user table. The occasion-end vector carries the
        shifts.
-     - ``test=occasions``
-     - open
+     - ``test=occasions``, ``test=sweeps``
+     - passes
    * - DR-2
      - A full-scale occasion of 273 PRBs could pass 2^64 and wrap, and a PRB
        of unbounded length could wrap the coherent sum.
@@ -40,7 +41,7 @@ with the test cases. A row stays open until its run has been seen to pass.
        then ``>>> 13`` and 16-bit saturation before the square. An occasion
        stays below 2^40.
      - ``test=fullscale``
-     - open
+     - passes
    * - DR-3
      - A reset during beats 0 to 2 of a vector let two more beats in, and after
        it the ingest counted from the wrong beat. No occasion ended again.
@@ -48,7 +49,7 @@ with the test cases. A row stays open until its run has been seen to pass.
      - TLAST framing, with misframed packets discarded. ``s_axis_tready`` is
        its register ANDed with ``rst_n``.
      - ``test=reset_beats``, ``test=framing``, ``test=reset_random``
-     - open
+     - passes
    * - DR-4
      - A configuration in the middle of an occasion moved the rest of it to
        another group, and the mixed sum was credited to the new beams.
@@ -56,7 +57,7 @@ with the test cases. A row stays open until its run has been seen to pass.
      - The group is fixed when the occasion opens, and the pointer advances
        then.
      - ``test=occasions``
-     - open
+     - passes
    * - DR-5
      - A vector of a second user inside a PRB read the table of that user while
        its products went into the sum of the first user.
@@ -64,14 +65,14 @@ with the test cases. A row stays open until its run has been seen to pass.
      - The ingest tracks the user of the open PRB and processes such a vector
        as that user.
      - ``test=occasions``
-     - open
+     - passes
    * - DR-6
      - Pointer 40 at B = 2 was truncated in the codebook address. Group 8 was
        measured while the report said group 40.
      - medium
      - The pointer is taken modulo 64 / B.
      - ``test=occasions``
-     - open
+     - passes
    * - DR-7
      - The sizing rule allowed B = 3 or 4, which the memories cannot hold. It
        compared a synthesized count with a placed target and missed about
@@ -79,7 +80,7 @@ with the test cases. A row stays open until its run has been seen to pass.
      - medium
      - B is 1 or 2, chosen on the placed count with the hold allowance.
      - Run record *Trial synthesis*
-     - open
+     - passes
    * - DR-8
      - The correlator was sized for full rate, with more partial products than
        the whole combining array.
@@ -87,7 +88,7 @@ with the test cases. A row stays open until its run has been seen to pass.
      - One multiplier per column, shared over the 8 cycles of a vector, and a
        square of the 16-bit coherent result.
      - Area by unit in the run record *Trial synthesis*
-     - open
+     - passes
    * - DR-9
      - Feeding the IR analysis at every M9 strap hides the drop caused by the
        connection points of the chip, and the drops of block and chip add.
@@ -103,7 +104,7 @@ with the test cases. A row stays open until its run has been seen to pass.
      - medium
      - Depth by the credit rule, 16 entries.
      - ``test=back_to_back``
-     - open
+     - passes
    * - DR-11
      - The 1R1W has ``rclk`` and ``wclk``, so the macros have eight clock pins.
        A tree script that moved seven pins named ``clk`` left the 1R1W on a
@@ -127,8 +128,8 @@ with the test cases. A row stays open until its run has been seen to pass.
        first. Ties broken by arrival rank beam 16 ahead of beam 4.
      - low
      - Ties rank the lower beam index first.
-     - ``test=occasions``
-     - open
+     - ``test=ties``, ``test=occasions``
+     - passes
    * - RC-1
      - After a history clear, the first group measured took its full power and
        all other beams started at 0. A stronger beam of a later group rose by
@@ -137,8 +138,8 @@ with the test cases. A row stays open until its run has been seen to pass.
      - high
      - A measured bit per user and group, cleared with the history. The first
        measurement of a group after a clear writes S.
-     - ``test=occasions``
-     - open
+     - ``test=sweeps``, ``test=occasions``
+     - passes
    * - RC-2
      - A vector that turned out truncated had already opened an occasion and
        advanced the pointer at its first beat. A later occasion of that user
@@ -148,7 +149,7 @@ with the test cases. A row stays open until its run has been seen to pass.
        selected group travels with the packet. A discarded packet changes no
        state.
      - ``test=framing``, ``test=reset_beats``
-     - open
+     - passes
    * - RC-3
      - Both parts of the coherent result can be -32768, which gives a PRB power
        of 2^31. A 31-bit or signed 32-bit register turns the strongest beam
@@ -157,4 +158,4 @@ with the test cases. A row stays open until its run has been seen to pass.
      - The bound is at most 2^31, and the power is carried as 32-bit unsigned
        into the accumulate unit.
      - ``test=fullscale``
-     - open
+     - passes

@@ -315,13 +315,14 @@ Back-pressure at the credit limit
 ---------------------------------
 
 Each occasion end takes one report credit, and a report returns its credit
-when it moves from the FIFO storage into the output register. The number of
-credits is given in *Bega-BSE specification*, section Report credit and FIFO
-depth. ``s_axis_tready`` is low after the edge that takes the last credit, and
-it is high again after the edge at which a report moves into the output
-register. All packet types wait while ``s_axis_tready`` is low. No beat or report is lost,
-and the reports keep their order. A consumer that is always ready never
-reaches this limit.
+one cycle after it moves from the FIFO storage into the output register. The
+number of credits is given in *Bega-BSE specification*, section Report credit
+and FIFO depth. ``s_axis_tready`` is low after the edge that takes the last
+credit. It is high again after the edge that follows the one at which a report
+moves into the output register. All packet types wait while ``s_axis_tready``
+is low. No beat or report is lost, and the reports keep their order. A consumer
+that is always ready never reaches this limit, even with one-vector occasions
+at the full rate of one vector in 8 cycles.
 
 Early or late TLAST
 -------------------

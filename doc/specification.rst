@@ -513,25 +513,29 @@ Report credit and FIFO depth
 
 The ingest keeps a credit of free entries of the report FIFO. The credit resets
 to ``REPORT_DEPTH``. It drops by one when a good occasion-end vector commits at
-S0 and rises by one when a report moves from the FIFO storage into the output
-register. The ready register loads 1 when the credit after the update of this
-cycle is above 0, and 0 otherwise or in reset. ``s_axis_tready`` is this register
-ANDed with ``rst_n``. Back-pressure on the reports therefore stops the ingest,
-and no beat or report is dropped.
+S0. When a report moves from the FIFO storage into the output register, the
+report unit sets its ``report_pop`` register, and the credit rises by one in the
+cycle after. The return is registered to keep ``m_axis_tready`` off the path
+across the die to the ingest. The ready register loads 1 when the credit after
+the update of this cycle is above 0, and 0 otherwise or in reset.
+``s_axis_tready`` is this register ANDed with ``rst_n``. Back-pressure on the
+reports therefore stops the ingest, and no beat or report is dropped.
 
 The depth is set so that a consumer that is always ready never throttles the
 input. Let L be the latency in cycles from the commit of an occasion end at S0
 to the write of its report into the FIFO. With one-vector occasions, occasion
-ends come at most once in 8 cycles. At most ceil(L / 8) + 1 credits are then
-held, where the extra one is the report that waits to move into the output
-register. The registered ready lets at most one more beat in after the last
-credit is taken, but that beat cannot end an occasion, because occasion ends are at
-least 8 beats apart. The ready margin is therefore 0, and the rule is::
+ends come at most once in 8 cycles. At most ceil(L / 8) + 2 credits are then
+held. One extra is the report that waits to move into the output register, and
+the other is the return still held in ``report_pop``. The registered ready lets
+at most one more beat in after the last credit is taken, but that beat cannot
+end an occasion, because occasion ends are at least 8 beats apart. The ready
+margin is therefore 0, and the rule is::
 
-   REPORT_DEPTH >= max(8, ceil(L / 8) + 1 + 0)
+   REPORT_DEPTH >= max(8, ceil(L / 8) + 2 + 0)
 
-``REPORT_DEPTH`` = 16 meets the rule for any L up to 120 cycles. L is the sum of
-the unit latencies in the table of section Latency, from S0 to the FIFO write.
+``REPORT_DEPTH`` = 16 meets the rule for any L up to 112 cycles. L is 48 cycles
+at B = 2 (see Latency). At most 8 credits are then held, half the depth, and
+one-vector occasions run at the full rate of one vector in 8 cycles.
 
 Reset
 =====
@@ -577,6 +581,19 @@ are rewritten, because each user starts with ``has_sum`` = 0 and
 ``cleared`` = 1. No clear sweep runs after reset for this reason. After power-up
 the codebook contents are undefined until you write them.
 
+A codebook write whose last beat was taken before ``rst_n`` falls always
+reaches its macro. The write reaches the macro pins at S2 of its last beat and
+is written at the end of that stage, three edges after the beat is taken. The
+reset clears the control of the ingest and the codebook at edge r + 3, which is
+at least four edges after that beat, because ``rst_n`` was high when it was
+taken.
+
+The type of a packet is fixed by TUSER[1:0] of its first beat alone, and the
+ingest ignores these bits on the later beats. The first beat taken after a
+reset is a first beat, so it also fixes the type of the rest of a cut packet.
+Because TUSER[1:0] is held over a packet, that rest keeps the type of the cut
+packet, ends before its length is complete and is discarded.
+
 The block has one clock and one reset. This reset is therefore the reset of
 its only clock domain. What is seen at the ports during and after a reset is given in
 *Bega-BSE interface*, sections Reset in the middle of a packet, Reports during
@@ -585,31 +602,33 @@ reset and First access after reset.
 Latency
 =======
 
-Stage Sn is the n-th cycle after the port register stage S0. The table counts
-the last beat of a vector, which commits its table update at S0.
+Stage Sn is the n-th cycle after S0, the cycle in which the last beat of a
+vector is held in the port registers. The table follows that beat, and each
+register is listed at the stage in which its output holds the value. The ingest
+commits the table update and takes the report credit at the end of S0.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 22 64
 
-   * - Stage or cycles
+   * - Stage
      - Unit
-     - Register at the end of the stage
+     - Registers
    * - S0
      - Ingest
-     - Port registers, framing and table commit
+     - Port registers
    * - S1
      - Ingest
      - Beat stream with its group and metadata, assembled codebook word
    * - S2
      - Codebook
-     - Address and write registers beside each macro
+     - Address and write registers beside each macro, beat stream
    * - S3
      - Codebook
-     - Macro output, loaded into the weight register at the column edge
+     - Macro output, beat stream at the columns
    * - S4
      - Array column
-     - Column copy of the sample
+     - Weight register at the column edge, column copy of the sample
    * - S5
      - Array column
      - 16 lane products
@@ -622,21 +641,33 @@ the last beat of a vector, which commits its table update at S0.
    * - S8
      - Array column, reference table
      - Rounded beam sum, reference cosine and sine with the metadata
-   * - set by the trial synthesis
+   * - S19
      - Correlator
-     - PRB power
-   * - set by the trial synthesis
+     - PRB power, 11 cycles after the beam sum
+   * - S25
      - Accumulate
-     - Normalized sums S of the occasion
-   * - set by the trial synthesis
+     - Normalized sums S of the occasion, 4 + B cycles after the PRB power
+   * - S30 to S33
      - Filter
-     - Filtered powers of the user, four words
-   * - set by the trial synthesis
+     - Filtered powers of the user, one word of each macro per cycle,
+       starting 5 cycles after the sums
+   * - S48
      - Ranker
-     - Report word
-   * - set by the trial synthesis
+     - Report word, 18 cycles after the first word of the filter
+   * - S49
      - Report
-     - FIFO entry written
+     - FIFO entry
+   * - S50
+     - Report
+     - ``m_axis_tvalid`` and ``m_axis_tdata``, when no older report waits and
+       the output register is free
+
+The reference table takes the metadata at S1 and delivers it at S8 beside the
+beam sum.
+
+The commit of an occasion end at the end of S0 and the write of its report into
+the FIFO at the end of S48 are 48 cycles apart at B = 2. At B = 1 the
+accumulate takes one cycle less, and the report is written at the end of S47.
 
 Timing plan
 ===========
