@@ -22,3 +22,23 @@ define run_layout
 endef
 
 LAYOUT_TOOL_INPUTS := tools/layout.mk
+
+# $(call run_clock_report,STAGE): check the clock tree of one stage in each mode, one corner a session
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+define run_clock_report
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
+	    LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$$mode.sdc) \
+	    LAYOUT_CORNERS=$$corner CLOCK_MODE=$$mode \
+	    CLOCK_LAYOUT=$(abspath $(LAYOUT_DIR)/$(1).odb) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/scripts/clock_report.tcl \
+	      > $(LAYOUT_DIR)/$(1)_clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^Clock:' $(LAYOUT_DIR)/$(1)_clock_$${mode}_$$corner.log \
+	      || { tail -5 $(LAYOUT_DIR)/$(1)_clock_$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+endef
