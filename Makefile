@@ -25,6 +25,10 @@ LAYOUT_COMMON := flow/config.tcl flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(LAYO
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON)
 PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON)
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+ECO_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+FINAL_INPUTS := $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+GDS_INPUTS := $(LAYOUT_DIR)/6_final.def flow/scripts/merge_gds.py
 
 # Rerun a stage only when the content of its inputs changes
 # Each stamp holds the sums of a stage's inputs and is rewritten only when these differ, so dates do not count.
@@ -36,10 +40,18 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 INPUTS_2_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_3_place = $(PLACE_INPUTS)
 INPUTS_4_cts = $(CTS_INPUTS)
+INPUTS_5_route = $(ROUTE_INPUTS)
+INPUTS_5_eco = $(ECO_INPUTS)
+INPUTS_6_final = $(FINAL_INPUTS)
+INPUTS_6_final_gds = $(GDS_INPUTS)
 
 $(LAYOUT_DIR)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(LAYOUT_DIR)/3_place.inputs: $(PLACE_INPUTS)
 $(LAYOUT_DIR)/4_cts.inputs: $(CTS_INPUTS)
+$(LAYOUT_DIR)/5_route.inputs: $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/5_eco.inputs: $(ECO_INPUTS)
+$(LAYOUT_DIR)/6_final.inputs: $(FINAL_INPUTS)
+$(LAYOUT_DIR)/6_final_gds.inputs: $(GDS_INPUTS)
 
 $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_DIR)/2_floorplan.inputs
 	$(call run_layout,2_floorplan,flow/floorplan.tcl)
@@ -50,12 +62,43 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/4_cts.v &: $(LAYOUT_DIR)/4_cts.inputs
 	$(call run_layout,4_cts,flow/cts.tcl)
 
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.v &: $(LAYOUT_DIR)/5_route.inputs
+	$(call run_layout,5_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def $(LAYOUT_DIR)/5_eco.v &: $(LAYOUT_DIR)/5_eco.inputs
+	$(call run_layout,5_eco,flow/eco.tcl)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef &: $(LAYOUT_DIR)/6_final.inputs
+	$(call run_layout,6_final,flow/final.tcl)
+
+# Merge the cells' layouts into the routed design; the macros have none and stay empty cells
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_FLAVOURS := L R SL
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.inputs
+	$(KLAYOUT_PYTHON) flow/scripts/merge_gds.py --def $(LAYOUT_DIR)/6_final.def \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach flavour,$(CELL_FLAVOURS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty 'fakeram.*|fakeregfile.*' --out $@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+	@grep '^GDS:' $(LAYOUT_DIR)/6_final_gds.log
+
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+	$(call run_clock_report,4_cts)
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
+final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+	$(call run_clock_report,6_final)
+gds: $(LAYOUT_DIR)/6_final.gds
 
-route gds:
-	@echo "$@: not in the flow yet"; exit 1
+# Clock insertion, skew and slew of a saved stage
+CLOCK_STAGE ?= 6_final
+clock_report:
+	$(call run_clock_report,$(CLOCK_STAGE))
 
 # Continuous integration: the flow through placement, its floorplan targets and the placed netlist's equivalence
 ci: place check_floorplan equiv-place
@@ -72,5 +115,12 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/place_image.log 2>&1
 
+# Picture of the final layout
+final_image: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
+
 clean_layout:
-	rm -rf $(LAYOUT_DIR)/2_* $(LAYOUT_DIR)/3_* $(LAYOUT_DIR)/place.png
+	rm -rf $(LAYOUT_DIR)/[2-6]_* $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png

@@ -16,7 +16,7 @@ set tap_distance 25
 
 # Macros
 set occasion_macro_x 0.60
-set power_stack_gap 0.0
+set power_stack_gap 0.5
 
 # Pins
 set pin_hor_layer M4
@@ -38,6 +38,7 @@ set supply_pin_layer M9
 # Routing
 set signal_layers M1-M7
 set clock_layers M4-M7
+set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Scan
 set scan_chains 16
@@ -60,3 +61,4 @@ set clock_max_skew 80
 # Timing repair
 set setup_margin 0
 set hold_margin 10
+set hold_delay_cells {HB*_ASAP7_75t_*}

@@ -68,15 +68,16 @@ if {[llength $codebook_macros] != 2 || [llength $power_macros] != 4 || [llength 
   error "Floorplan: expected 2 codebook, 4 filtered-power and 1 occasion macros"
 }
 
-# Place a macro with its lower-left corner near x y, on the site grid and with its pins on M4 tracks
-# The signal pins of every macro lie on M4 along one edge, so their y offset fixes the track alignment.
+# Place a macro with its lower-left corner near x y, with its pins on M4 tracks and their outer edge on an M5 track
+# The signal pins of every macro lie on M4 along one edge, so their y offset fixes the M4 alignment. A via from
+# M5 that lands on the outer edge of a pin keeps its M4 pad clear of the supply stripes that start just inside
+# the 1R1W macro's pins; one a few nanometres further in breaks the spacing rule.
 proc place_on_tracks {inst x y orient x_round y_round} {
   set block [ord::get_db_block]
   set master [$inst getMaster]
-  set core [$block getCoreArea]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set layer [[[ord::get_db] getTech] findLayer M4]
-  lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
+  set tech [[ord::get_db] getTech]
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] column_origin column_count column_step
 
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
@@ -89,9 +90,10 @@ proc place_on_tracks {inst x y orient x_round y_round} {
     set pin_y [expr {[$master getHeight] - $pin_y}]
   }
 
-  set steps [expr {double($x - [$core xMin]) / $site_width}]
-  set steps [expr {$x_round eq "up" ? ceil($steps) : floor($steps)}]
-  set x [expr {[$core xMin] + int($steps) * $site_width}]
+  set edge [expr {$orient eq "MY" || $orient eq "R180" ? [$master getWidth] : 0}]
+  set columns [expr {double($x + $edge - $column_origin) / $column_step}]
+  set columns [expr {$x_round eq "up" ? ceil($columns) : floor($columns)}]
+  set x [expr {$column_origin + int($columns) * $column_step - $edge}]
   set tracks [expr {double($y + $pin_y - $track_origin) / $track_step}]
   set tracks [expr {$y_round eq "up" ? ceil($tracks) : floor($tracks)}]
   set y [expr {$track_origin + int($tracks) * $track_step - $pin_y}]

@@ -18,6 +18,7 @@ foreach {control value} {
   Nets/Power false
   Nets/Ground false
   Nets/Signal false
+  Nets/Clock false
   Instances/Physical/* false
 } {
   lappend options -display_option [list $control $value]

@@ -51,6 +51,10 @@ proc read_constraints {} {
   global sdc_file platform_dir dont_use_cells clock_wire_layer
   tee -variable messages [list read_sdc $sdc_file]
   set faults [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
+
+  # Pass over STA-1122, which the kit's fast RVT view raises for XOR2 and XNOR2 when the graph is built: it is
+  # a fault of that library, not of the constraints.
+  set faults [lsearch -all -inline -not $faults {*STA-1122*}]
   if {[llength $faults] > 0} {
     foreach line $faults {
       puts "Constraints: $line"
@@ -203,4 +207,80 @@ proc save_netlist {stage} {
     }
   }
   write_verilog -remove_cells $physical $results_dir/$stage.v
+}
+
+# Repair hold with the delay cells, which the placement's dont-use list bars with every other *xp* cell
+# A macro input needs 50 ps of hold, and one delay cell there takes the place of several buffers.
+proc repair_hold {} {
+  global hold_delay_cells hold_margin
+  set delay_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
+}
+
+# Count the markers of the router's own checker
+proc count_drc_markers {report} {
+  drt::check_drc -output_file $report
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $markers
+}
+
+# Mend the markers that detailed routing leaves: first on the wires as they stand, then by routing their nets anew
+# A marker at a pin often needs a new way into it, so the nets of every cell on a marked net are cleared too.
+# A round that leaves more markers and wiring faults than it found, or any new open, is taken back.
+proc mend_markers {report} {
+  set markers [count_drc_markers $report]
+  if {$markers == 0} {
+    return 0
+  }
+  finish_route
+  set markers [count_drc_markers $report]
+  set faults [check_wiring]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        foreach neighbour [[$iterm getInst] getITerms] {
+          if {[$neighbour getNet] ne "NULL"} {
+            lappend nets [$neighbour getNet]
+          }
+        }
+      }
+    }
+
+    begin_trial
+    set cleared 0
+    foreach net [lsort -unique $nets] {
+      if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "DRC: $markers markers left, routing $cleared nets at them anew, round $round"
+    detailed_route -verbose 1
+    set new_markers [count_drc_markers $report]
+    set new_faults [check_wiring]
+    if {$new_faults > $faults || $new_markers + $new_faults >= $markers + $faults} {
+      end_trial -undo
+      puts "DRC: round $round taken back, it left $new_markers markers and $new_faults wiring faults"
+      set markers [count_drc_markers $report]
+      break
+    }
+    end_trial -keep
+    set markers $new_markers
+    set faults $new_faults
+  }
+  return $markers
 }

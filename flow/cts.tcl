@@ -1,0 +1,203 @@
+# Clock tree
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# Read the placement
+read_db $results_dir/3_place.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the clock pins of the macros by their Liberty ports
+set macro_clock_pins {}
+set macro_pin_names {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property [get_property $pin liberty_port] is_clock]} {
+      lappend macro_clock_pins $iterm
+      lappend macro_pin_names [get_full_name $pin]
+    }
+  }
+}
+if {[llength $macro_clock_pins] != 8} {
+  error "Clock: [llength $macro_clock_pins] macro clock pins found, 8 expected"
+}
+
+# Take the macro clock pins off the clock net
+# The tree builder would give the macros a tree of their own, balanced apart from the registers.
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm $macro_clock_pins {
+  if {[$iterm getNet] ne $clock_net} {
+    error "Clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on the clk net"
+  }
+  $iterm disconnect
+}
+
+# Build the register tree with bounded skew
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_tree_skew
+report_cts -out_file $results_dir/4_cts_tree.rpt
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc late_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walk the ungated tree from the port through its buffers, noting every load pin as a place to branch
+# Only nets ahead of the clock gates may feed the macros, which run on the free clock.
+set branch_pins {}
+set register_arrivals {}
+set stage_delays {}
+set frontier [list $clock_net]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      lappend branch_pins $iterm
+      if {[string match BUF* $master_name]} {
+        set output [$inst findITerm Y]
+        lappend next [$output getNet]
+        lappend stage_delays [expr {[late_arrival $output] - [late_arrival $iterm]}]
+      }
+    }
+  }
+  set frontier $next
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] ni $macro_pin_names} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set target [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set stage_delay [expr {[::tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+puts [format "Clock: registers at %.1f ps on average, %.1f ps a buffer stage" $target $stage_delay]
+
+# Hang each macro clock pin on a buffer of its own, beside the nearest pin of the ungated tree that comes one to
+# two stages ahead of the registers' mean arrival
+# A macro clock pin loads as much as 40 flops, so it never shares a leaf net with registers. The buffer stands
+# halfway, which splits a long way into two short wires with gentle edges.
+set earliest [expr {$target - 2.5 * $stage_delay}]
+set latest [expr {$target - 0.5 * $stage_delay}]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $clock_buffer]
+set chains {}
+foreach iterm $macro_clock_pins {
+  lassign [pin_center $iterm] pin_x pin_y
+  set nearest ""
+  foreach branch $branch_pins {
+    set arrival [late_arrival $branch]
+    if {$arrival < $earliest || $arrival > $latest} {
+      continue
+    }
+    lassign [pin_center $branch] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "Clock: no branch of the tree between [format %.1f $earliest] and [format %.1f $latest] ps"
+  }
+
+  set index [llength $chains]
+  set net [odb::dbNet_create $block "clock_macro_net_${index}_0"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_${index}_0"]
+  [$buffer findITerm A] connect [$nearest getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [pin_center $nearest] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend chains $iterm
+  puts [format "Clock: %s/%s hung beside %s/%s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$nearest getInst] getName] [[$nearest getMTerm] getName] [expr {double($best) / $dbu}]]
+}
+
+# Lengthen a chain by one buffer at its macro end while its macro is clocked early
+# A lightly loaded buffer takes about half a leaf stage, so a chain stops within that of the mean.
+set halo [expr {int([lindex $macro_halo 0] * $dbu)}]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  foreach iterm $chains {
+    if {[late_arrival $iterm] < $target - 0.25 * $stage_delay} {
+      lappend early $iterm
+    }
+  }
+  foreach iterm $early {
+    set inst [$iterm getInst]
+    lassign [pin_center $iterm] pin_x pin_y
+    set macro_box [$inst getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set index [lsearch $chains $iterm]
+    set feed [$iterm getNet]
+    set net [odb::dbNet_create $block "clock_macro_net_${index}_$round"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_${index}_$round"]
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+foreach iterm $chains {
+  puts [format "Clock: %s/%s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [late_arrival $iterm]]
+}
+global_connect
+detailed_placement
+
+# Time the port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing 4_cts_tree
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+
+# Repair setup, then hold with room for the macros' input hold
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+global_connect
+
+# Check and report
+check_placement -verbose
+check_macros cts
+check_supplies cts
+check_constraints 4_cts
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_design_area
+report_cell_flavours
+report_cell_usage -verbose > $results_dir/4_cts_cells.rpt
+
+save_stage 4_cts
+save_netlist 4_cts
