@@ -1,0 +1,88 @@
+# Scan shift and four-state simulations
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 600
+LAYOUT_DIR ?= build/layout
+SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+SIMULATOR ?= poppy
+
+CELL_MODEL_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CLOCK_GATE_MODEL := tb/cells/ICGx1_ASAP7_75t_L.v
+MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v
+
+SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+SCAN_FALLBACK ?= no
+SCAN_CHAINS ?= $(LAYOUT_DIR)/3_place.chains
+SCAN_SEED ?= 1
+SCAN_SIM_OPTIONS ?=
+
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_STIMULUS ?= tests/cases/occasions/stimulus.hex
+XPROP_BEATS ?= 0
+XPROP_RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+XPROP_RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+
+.PHONY: scan-sim xprop-sim
+
+# $(call copy_netlist,SOURCE,FOLDER): snapshot a netlist and write the cell models that it needs
+define copy_netlist
+	cp $(1) $(2)/netlist.v; \
+	echo "$(3): $(1), $$(grep -c '_ASAP7_75t_' $(2)/netlist.v) cell instances, sha256 $$(sha256sum $(2)/netlist.v | cut -c1-16)"; \
+	$(PYTHON) tb/cell_models.py --kit $(CELL_MODEL_KIT) --clock-gate $(CLOCK_GATE_MODEL) \
+	  --netlist $(2)/netlist.v $(foreach model,$(MACRO_MODELS),--ignore $(basename $(notdir $(model)))) \
+	  --out $(2)/cells.v || { echo "$(3): FAIL, no cell models for $(1)"; exit 1; }
+endef
+
+# $(call simulate,LOG,FILE_LIST,TOP,WORD,OPTIONS): run the simulator, show its progress, demand WORD PASS
+# The kit's cell models time their paths in specify blocks, so netlists run with -nospecify.
+define simulate
+	start=$$(date +%s); \
+	{ timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(2) --top $(3) --threads $(CHECK_THREADS) $(5); \
+	  echo $$? > $(1).status; } 2>&1 | tee $(1) | grep -E '^(scan|xprop|SCAN|XPROP)|error'; \
+	sim_status=$$(cat $(1).status); \
+	echo "$(3): exit $$sim_status after $$(( $$(date +%s) - start )) s, log $(1)"; \
+	grep -q '^$(4) PASS' $(1) && [ "$$sim_status" -eq 0 ]
+endef
+
+# Shift a pattern through every scan chain of a layout netlist
+scan-sim:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@netlist="$(SCAN_NETLIST)"; \
+	if [ ! -f "$$netlist" ] && [ "$(SCAN_FALLBACK)" = yes ]; then \
+	  netlist=$$(ls -t $(foreach stage,5_route 4_cts 3_place,$(LAYOUT_DIR)/$(stage).v) 2>/dev/null | head -n 1); \
+	  echo "scan-sim: $(SCAN_NETLIST) is missing, taking the newest stage netlist $$netlist"; \
+	fi; \
+	if [ -z "$$netlist" ] || [ ! -f "$$netlist" ] || [ ! -f "$(SCAN_CHAINS)" ]; then \
+	  echo "SCAN FAIL: missing $${netlist:-$(SCAN_NETLIST)} or $(SCAN_CHAINS)"; exit 1; \
+	fi; \
+	$(call copy_netlist,$$netlist,$(CHECKS_DIR)/scan,scan-sim); \
+	cp $(SCAN_CHAINS) $(CHECKS_DIR)/scan/netlist.chains; \
+	$(PYTHON) tb/scan_positions.py --chains $(CHECKS_DIR)/scan/netlist.chains \
+	  --out $(CHECKS_DIR)/scan/scan_positions.svh || { echo "SCAN FAIL: unreadable $(SCAN_CHAINS)"; exit 1; }; \
+	printf '%s\n' +define+SCAN_POSITIONS +incdir+$(CHECKS_DIR)/scan $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) \
+	  $(CHECKS_DIR)/scan/netlist.v tb/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f; \
+	$(call simulate,$(CHECKS_DIR)/scan/sim.log,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,SCAN, \
+	  -nospecify +chains=$(CHECKS_DIR)/scan/netlist.chains +seed=$(SCAN_SEED) $(SCAN_SIM_OPTIONS))
+
+# Run the RTL and the synthesized netlist from an unknown state through reset and traffic
+xprop-sim:
+	@mkdir -p $(CHECKS_DIR)/xprop/rtl $(CHECKS_DIR)/xprop/netlist
+	@test -n "$(XPROP_RTL_SOURCES)" || { echo "XPROP FAIL: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@test -f "$(XPROP_NETLIST)" || { echo "XPROP FAIL: missing $(XPROP_NETLIST)"; exit 1; }
+	@failed=0; \
+	echo "xprop-sim: RTL of $(DESIGN_JSON)"; \
+	printf '%s\n' $(addprefix +incdir+,$(XPROP_RTL_INCLUDES)) $(XPROP_RTL_SOURCES) $(CLOCK_GATE_MODEL) \
+	  $(MACRO_MODELS) tb/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl/files.f; \
+	{ $(call simulate,$(CHECKS_DIR)/xprop/rtl/sim.log,$(CHECKS_DIR)/xprop/rtl/files.f,xprop_tb,XPROP, \
+	  +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
+	$(call copy_netlist,$(XPROP_NETLIST),$(CHECKS_DIR)/xprop/netlist,xprop-sim); \
+	printf '%s\n' $(CHECKS_DIR)/xprop/netlist/cells.v $(MACRO_MODELS) $(CHECKS_DIR)/xprop/netlist/netlist.v \
+	  tb/xprop_tb.sv > $(CHECKS_DIR)/xprop/netlist/files.f; \
+	{ $(call simulate,$(CHECKS_DIR)/xprop/netlist/sim.log,$(CHECKS_DIR)/xprop/netlist/files.f,xprop_tb,XPROP, \
+	  -nospecify +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "xprop-sim: PASS on the RTL and $(XPROP_NETLIST)"; \
+	else echo "xprop-sim: FAIL"; fi; \
+	exit $$failed
