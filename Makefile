@@ -1,7 +1,8 @@
 # Bega-BSE build
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout FORCE
+.PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout \
+  model-test signoff-function signoff-early cell-report signoff readme_image FORCE
 
 SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
@@ -100,8 +101,44 @@ CLOCK_STAGE ?= 6_final
 clock_report:
 	$(call run_clock_report,$(CLOCK_STAGE))
 
-# Continuous integration: the flow through placement, its floorplan targets and the placed netlist's equivalence
-ci: place check_floorplan equiv-place
+# Continuous integration
+# The function checks, the flow through placement with its targets, the placed netlist's proof and the early sign-off.
+SIGNOFF_CONFIG := signoff/bega_bse.toml
+CI_JOBS ?= 8
+
+ci: model-test signoff-function place check_floorplan equiv-place signoff-early
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/function
+
+signoff-early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(CI_JOBS) --out build/signoff/early
+
+# Scan shift and four-state simulations
+include tools/checks.mk
+
+# Cell count, SLVT share and utilization of saved layouts
+CELL_REPORT_STAGES ?= 6_final
+cell-report:
+	@status=0; \
+	for stage in $(CELL_REPORT_STAGES); do \
+	  $(PYTHON) flow/scripts/cell_report.py $(LAYOUT_DIR)/$$stage.def --config flow/config.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
+# Each part runs even when an earlier one fails, and make fails if any did.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out build/signoff/bega_bse || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim || status=1; \
+	$(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final || status=1; \
+	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final || status=1; \
+	exit $$status
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
@@ -121,6 +158,11 @@ final_image: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
+
+# Picture of the routed layout for the README, committed with this rule as its generator
+readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl
+	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/readme_image.tcl > $(LAYOUT_DIR)/readme_image.log 2>&1
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)/[2-6]_* $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png
