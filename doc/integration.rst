@@ -1,0 +1,129 @@
+=============================
+Bega-BSE integration notes
+=============================
+
+Bega-BSE is delivered as one hard macro, ``bega_bse``, for the massive-MIMO
+radio unit chip, which places two instances, one for each polarization. This
+note gives what you need to place, clock, feed and test the macro at the chip
+level. The ports and the stream protocols are in *Bega-BSE interface*, and
+the timing plan in *Bega-BSE specification*, section Timing plan.
+
+Placement
+=========
+
+The macro is a rectangle about 139 by 193 um, with its long edges on the west
+and east. Abut the sample extraction block on the west edge, where the
+``s_axis_*`` pins and ``rst_n`` lie between the two codebook macros. The report
+pins (``m_axis_*``) lie in the middle of the east edge, between the two stacks
+of filtered-power macros. ``clk`` is at the middle of the north edge and the
+scan pins are spread along the south edge.
+
+Signals use M1 to M7 inside the macro. M8 and M9 carry its power grid, so route
+chip signals over the macro on the layers above M9 only.
+
+Clock
+=====
+
+``clk`` is the only functional clock. The macro's tree reaches every register
+and all eight macro clock pins from the north pin, so the chip sees one
+insertion delay to balance against the neighbours that share the clock without
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Routed layout
+   * - Insertion delay, slow corner
+     - 350 ps
+     - 233 ps
+   * - Insertion delay, typical corner
+     -
+     - 173 ps
+   * - Insertion delay, fast corner
+     -
+     - 139 ps
+   * - Skew over all registers
+     - 80 ps
+     - 27 ps
+
+The figures come from the sign-off run recorded in ``runs/2026-12-24-signoff.rst``.
+
+Port timing
+===========
+
+The port budgets count from the mean clock arrival at the port registers, and
+each data port has its own register beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the macro
+     - What the chip must give
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
+     - 650 ps from the pin to the register
+     - data valid 350 ps after the clock edge at most
+   * - ``s_axis_tready``
+     - out 350 ps before the next edge
+     - 650 ps to the extraction block's register
+   * - ``m_axis_tvalid``, ``m_axis_tdata``
+     - out 500 ps before the next edge
+     - 500 ps across the die to the beam-management processor
+   * - ``m_axis_tready``
+     - 500 ps from the pin
+     - ready valid 500 ps after the edge at most
+   * - ``rst_n``
+     - 500 ps from the pin, and 150 ps from ``rst_n`` to ``s_axis_tready``
+     - a synchronous reset, low for at least 4 clock edges
+
+Power
+=====
+
+The macro has VDD and VSS pins on M9: vertical straps 1.6 um wide, one of each
+rail every 10.8 um. Connect the chip's grid to them at least at the points
+below, which the static IR analysis of the macro uses as its feed. Each point
+lies on an M9 strap of the rail, on every third strap (32.4 um apart), at a
+pitch of 48 um along it. Coordinates are in um from the macro's lower-left
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+   * - VDD
+     - 20.36, 52.76, 85.16, 117.56
+     - 24, 72, 120, 168
+   * - VSS
+     - 14.96, 47.36, 79.76, 112.16
+     - 24, 72, 120, 168
+
+With these feed points the macro's own static drop is 14.3 mV (2.05% of
+0.7 V) on VDD at the workload's 45.0 mW, which is just over the 2% limit, and
+the chip has no share of the drop budget left at those points. The drop is
+still open. Feeding the macro at more points, or at every strap, lowers its own
+drop, and the chip's own drop adds to it.
+
+The macro powers in the analysis are 2.0 mW for each codebook macro, 0.6 mW for
+the occasion-sum register file and 0.3 mW for each filtered-power macro.
+
+Test
+====
+
+Every flop is a scan flop in one of 16 chains of 741 or 742 flops, from
+``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only an inverted
+output, so each chain inverts at every flop. ``scan_en`` is not registered: it
+reaches every scan flop and, as test enable, every clock gate through a buffer
+tree. Shift at up to 100 MHz with ``scan_en`` high. The macros are not in the
+chains. The chain order is written by the layout flow to
+``build/layout/3_place.chains``.
+
+Views
+=====
+
+``make final`` builds the GDS, the routed netlist, the parasitics (SPEF) and
+the routed database. The abstract (LEF) and the timing views (Liberty at the
+slow and fast corners) are not built yet.
