@@ -823,6 +823,18 @@ The macros cover 2 x 33.25 x 46.8 + 4 x 16.72 x 42.0 + 8.36 x 33.6 =
 frozen netlist replaces the estimate at RTL freeze, and the outline is then
 fixed from it.
 
+The frozen netlist (RTL of commit 7279709, synthesized at B = 2) has 7,479 um2
+of standard cells once each flop is counted as its scan twin. With the macros
+that gives::
+
+   A_core = (7,479 + 6,202) / 0.54 = 25,335 um2
+   W      = sqrt(25,335 / 1.4)     = 134.5 um
+   H      = 1.4 * 134.5            = 188.3 um
+
+On the placement grid (sites of 0.054 um, rows of 0.27 um) the core is
+134.514 by 188.46 um, and with a core margin of 2.16 um on each side the die
+is 138.834 by 192.78 um. This outline is the goal from RTL freeze on.
+
 Regions
 -------
 
