@@ -37,6 +37,17 @@ The GDS holds the cells' layouts from the kit and the macros as empty cells, sin
 fakeram and fakeregfile macros ship no layout. The DEF is read with the LEF files named on the
 command line, not those of the platform's technology file, whose paths count from the DEF's folder.
 
+The ECO stage
+-------------
+
+With nothing failing, the ECO stage copies the routed database, because its extraction drops the
+router's patches from the open design. Its repair path was run once by force (``ECO_FORCE=1``) on
+the routed database in a scratch folder. It then padded every end under the tree stage's 10 ps hold
+margin again: 1,496 hold cells for a worst hold slack that stayed at +1.1 ps. The stage now pads
+only the ends that miss hold (margin 0, missed ends only). Forced again, it found no hold
+violation, routed the unchanged design in 2.5 minutes, and took back the mending round that left
+opens, as the routing stage does.
+
 The clock check on a bad input
 ------------------------------
 

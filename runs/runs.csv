@@ -13,3 +13,6 @@ route_mend_rounds,2026-12-24,uncommitted,route,0.0,0.0,1.1,0,0,,51064,rerouting 
 route_mend_undo,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,a reroute round that leaves opens is taken back; one M1 corner-spacing marker at a delay cell pin
 route_delay_cell_padding,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,3,14367,51044,a free site beside each delay cell; three M1 corner-spacing markers; dropped
 signoff_full_1,2026-12-24,88b6d04,signoff,0.0,0.0,7.7,0,51,14366,51064,"whole sign-off: SIGNOFF FAIL; setup +27.0 ps SS, hold +7.7 ps FF; insertion 233 ps, skew 27 ps; IR VDD 2.05%; DRC 51 (M5.W.3 50, V0.M1.AUX.3 1); 1 router marker; 2 ports without buffer; power 45.0 mW"
+eco_forced_margin,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,,52560,repair path forced on the routed design: 1496 hold cells for ends under the 10 ps margin; hold unchanged; now pads missed ends only
+eco_forced_missed_only,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,14366,51064,repair path forced again: no hold violation found; design unchanged; 2.5 min
+final,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,slow setup +15.4 ps; fast hold +1.1 ps; insertion 266.2 ps; skew 30.3 ps; one M1 corner-spacing marker; GDS with empty macro cells
