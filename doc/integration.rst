@@ -50,6 +50,10 @@ synchronizers.
 
 The figures come from the sign-off run recorded in ``runs/2026-12-24-signoff.rst``.
 
+The block is one level with no hardened block inside it, so its sign-off
+timing is already flat: every path, the macros' included, is timed on the
+extracted layout in one session per mode and corner.
+
 Port timing
 ===========
 
