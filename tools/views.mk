@@ -1,0 +1,56 @@
+# Hand-off view command lines
+
+.PHONY: views
+.DELETE_ON_ERROR:
+
+LAYOUT_DIR ?= build/layout
+FUNC_SDC ?= flow/constraints/bega_bse.func.sdc
+LAYOUT_THREADS ?= 8
+LAYOUT_TOOL ?= laypnr
+VIEWS_DIR ?= build/views
+VIEWS_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/setup.tcl flow/config.tcl \
+  flow/scan.tcl $(FUNC_SDC) tools/views.mk
+
+# $(call run_views,CORNER,SETTINGS): write the views of one corner in a session of its own
+define run_views
+	@mkdir -p $(VIEWS_DIR)/work
+	@echo "== views: $(1) corner"
+	@start=$$(date +%s); \
+	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
+	LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	LAYOUT_CORNERS=$(1) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(2) \
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(VIEWS_DIR)/work/views_$(1).log flow/views.tcl \
+	  > $(VIEWS_DIR)/work/views_$(1).out 2>&1; \
+	status=$$?; \
+	grep -E '^Views:|ERROR' $(VIEWS_DIR)/work/views_$(1).out; \
+	if [ $$status -ne 0 ]; then tail -25 $(VIEWS_DIR)/work/views_$(1).out; fi; \
+	echo "== views: $(1) corner, exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/work/views_$(1).log"; \
+	exit $$status
+endef
+
+# Rerun the views when the content of an input changes, not its date
+$(VIEWS_DIR)/views.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== views: inputs changed"; fi
+
+# The slow session also writes the views that do not depend on the corner
+$(VIEWS_DIR)/bega_bse_ss.lib $(VIEWS_DIR)/bega_bse.lef $(VIEWS_DIR)/bega_bse.v $(VIEWS_DIR)/bega_bse.sdc &: $(VIEWS_DIR)/views.inputs
+	$(call run_views,slow)
+
+$(VIEWS_DIR)/bega_bse_ff.lib: $(VIEWS_DIR)/views.inputs
+	$(call run_views,fast,VIEWS_LIBERTY_ONLY=1)
+
+$(VIEWS_DIR)/bega_bse.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/bega_bse.spef: $(LAYOUT_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+FORCE:
+
+views: $(addprefix $(VIEWS_DIR)/bega_bse,.lef _ss.lib _ff.lib .v .sdc .gds .spef)
+	@ls -l $^
