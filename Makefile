@@ -120,6 +120,9 @@ signoff-early: $(LAYOUT_DIR)/3_place.def
 # Scan shift and four-state simulations
 include tools/checks.mk
 
+# Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in build/views
+include tools/views.mk
+
 # Cell count, SLVT share and utilization of saved layouts
 CELL_REPORT_STAGES ?= 6_final
 cell-report:
@@ -131,7 +134,7 @@ cell-report:
 
 # Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
 # Each part runs even when an earlier one fails, and make fails if any did.
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out build/signoff/bega_bse || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \

@@ -128,6 +128,14 @@ chains. The chain order is written by the layout flow to
 Views
 =====
 
-``make final`` builds the GDS, the routed netlist, the parasitics (SPEF) and
-the routed database. The abstract (LEF) and the timing views (Liberty at the
-slow and fast corners) are not built yet.
+``make views`` writes the hand-off views into ``build/views`` from the final
+database: the GDS, the abstract (``bega_bse.lef``), Liberty timing models at
+the slow and fast corners (``bega_bse_ss.lib``, ``bega_bse_ff.lib``), the
+routed netlist, the SPEF and the SDC as applied. Each Liberty model is written
+in a session with its corner alone, from constraints without the driving cell
+of the clock port.
+
+Time the Liberty models with propagated clocks, because they hold the macro's
+own clock tree delay. They leave out the 5% derates, which the chip applies
+itself, and cover the functional mode only. The abstract has no antenna
+figures, and it blocks M1 to M9 over the whole macro.
