@@ -97,7 +97,7 @@ its runs or its run record have been seen to pass.
        integration notes give the drop of the block alone.
      - The IR-drop check of sign-off, with the feed points of the integration
        notes
-     - open
+     - open: the first whole run read 2.05% on VDD
    * - DR-10
      - With one-vector occasions, a FIFO shorter than the occasion ends in
        flight throttles the input although the consumer is always ready.
@@ -112,8 +112,9 @@ its runs or its run record have been seen to pass.
      - low
      - Each macro is named, and the clock plan counts eight pins on the
        register tree.
-     - Clock insertion and skew report (``flow/scripts/clock_report.tcl``)
-     - open
+     - Clock insertion and skew report (``flow/scripts/clock_report.tcl``),
+       all eight macro clock pins at both corners in both modes
+     - passes
    * - DR-12
      - A port register on ``scan_en`` would shift chain data onto the
        scan-enable pins. The 800 ps stage budget holds only between
@@ -121,8 +122,9 @@ its runs or its run record have been seen to pass.
      - low
      - ``scan_en`` has a buffer tree and no register. The timing plan gives
        both stage budgets.
-     - Timing in the ``shift`` mode and the scan shift simulation
-     - open
+     - Timing in the ``shift`` mode (sign-off slack check) and the scan shift
+       simulation through all 16 chains
+     - passes
    * - DR-13
      - The filter delivers beams 0 to 3, 16 to 19, 32 to 35 and 48 to 51
        first. Ties broken by arrival rank beam 16 ahead of beam 4.
