@@ -25,10 +25,12 @@ set pin_corner_keepout 4.0
 
 # Power grid
 set rail_width 0.018
-set strap_m7 {width 0.544 pitch 10.8 offset 2.7}
-set macro_strap_m7 {width 0.544 pitch 2.7 offset 0.6}
-set strap_m8 {width 1.6 pitch 10.8 offset 2.0}
-set strap_m9 {width 1.6 pitch 10.8 offset 2.0}
+# The M7 straps stop at every macro halo, and at 5.4 um per rail no row end beside a macro lies more than one
+# pitch from a strap of each rail. M8 and M9 are as wide as the deck allows (2.0 um).
+set strap_m7 {width 0.544 pitch 5.4 offset 2.7}
+set macro_strap_m7 {width 0.544 pitch 2.7}
+set strap_m8 {width 2.0 pitch 10.8 offset 2.0}
+set strap_m9 {width 2.0 pitch 10.8 offset 2.0}
 set cut_pitch_m2_m7 {0.078 0.078}
 set cut_pitch_m4_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.078 0.078}
@@ -36,7 +38,9 @@ set cut_pitch_m8_m9 {0.114 0.114}
 set supply_pin_layer M9
 
 # Routing
-set signal_layers M1-M7
+# Signals start on M2, the platform's lowest signal layer: a router wire on M1 can widen a cell's pin over its V0
+# or meet the comb pins of the delay cells. M1 keeps the pins and rails.
+set signal_layers M2-M7
 set clock_layers M4-M7
 set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
@@ -49,6 +53,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # Placement
 set place_density 0.64
 set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *ASRH* DHL* DLL*}
 
 # Clock tree

@@ -7,6 +7,11 @@ read_db $results_dir/2_floorplan.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer every data port, so that no port meets logic at its pin
+# The clock, scan_en under case analysis, the tied scan outputs and the unconnected scan inputs are left out; the
+# chain stitching below gives each scan output a buffer of its own.
+buffer_ports -buffer_cell $port_buffer
+
 # Place once to learn where the flops sit
 global_placement -density $place_density -random_seed $place_seed
 
