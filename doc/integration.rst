@@ -85,8 +85,9 @@ each data port has its own register beside its pin.
 Power
 =====
 
-The macro has VDD and VSS pins on M9: vertical straps 1.6 um wide, one of each
-rail every 10.8 um. Connect the chip's grid to them at least at the points
+The macro has VDD and VSS pins on M9: vertical straps 2.0 um wide, one of each
+rail every 10.8 um. The horizontal M8 straps below them are 2.0 um wide at the
+same pitch. Connect the chip's grid to the M9 straps at least at the points
 below, which the static IR analysis of the macro uses as its feed. Each point
 lies on an M9 strap of the rail, on every third strap (32.4 um apart), at a
 pitch of 48 um along it. Coordinates are in um from the macro's lower-left
@@ -105,11 +106,11 @@ corner.
      - 14.96, 47.36, 79.76, 112.16
      - 24, 72, 120, 168
 
-With these feed points the macro's own static drop is 14.3 mV (2.05% of
-0.7 V) on VDD at the workload's 45.0 mW, which is just over the 2% limit, and
-the chip has no share of the drop budget left at those points. The drop is
-still open. Feeding the macro at more points, or at every strap, lowers its own
-drop, and the chip's own drop adds to it.
+With these feed points the macro's own static drop at the workload's power is
+8.3 mV (1.18% of 0.7 V) on VDD and 7.5 mV (1.07%) on VSS, so the chip's grid
+must bring its own drop to those points within the rest of the 2% limit, about
+5.7 mV on VDD. Feeding the macro at more points, or at every strap, lowers its
+own drop.
 
 The macro powers in the analysis are 2.0 mW for each codebook macro, 0.6 mW for
 the occasion-sum register file and 0.3 mW for each filtered-power macro.

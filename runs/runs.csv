@@ -16,3 +16,5 @@ signoff_full_1,2026-12-24,88b6d04,signoff,0.0,0.0,7.7,0,51,14366,51064,"whole si
 eco_forced_margin,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,,52560,repair path forced on the routed design: 1496 hold cells for ends under the 10 ps margin; hold unchanged; now pads missed ends only
 eco_forced_missed_only,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,14366,51064,repair path forced again: no hold violation found; design unchanged; 2.5 min
 final,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,slow setup +15.4 ps; fast hold +1.1 ps; insertion 266.2 ps; skew 30.3 ps; one M1 corner-spacing marker; GDS with empty macro cells
+fixes_final,2026-12-24,uncommitted,final,0.0,0.0,7.0,0,0,14430,51652,"buffer_ports on 170 data ports; signals on M2-M7; M7 straps 5.4 um per rail; M8 and M9 straps 2.0 um; macro straps centred on their supply stripes; slow setup +2.2 ps on rst_n to s_axis_tready; skew 39.3 ps"
+signoff_fixes,2026-12-24,uncommitted,signoff,0.0,0.0,8.6,0,0,14430,51652,"--only drc,routing,ir,electrical,slack: all items pass but the five stale pending rows; IR VDD 1.18% (8.29 mV), VSS 1.07%; DRC 0 judged (56 windows), 123712 stock-rule markers; setup +31.1 ps SS; rst_n to s_axis_tready +40.0 ps"
