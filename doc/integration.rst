@@ -18,8 +18,9 @@ pins (``m_axis_*``) lie in the middle of the east edge, between the two stacks
 of filtered-power macros. ``clk`` is at the middle of the north edge and the
 scan pins are spread along the south edge.
 
-Signals use M1 to M7 inside the macro. M8 and M9 carry its power grid, so route
-chip signals over the macro on the layers above M9 only.
+Signals use M2 to M7 inside the macro, and M1 only within the cells. M8 and
+M9 carry its power grid, so route chip signals over the macro on the layers
+above M9 only.
 
 Clock
 =====

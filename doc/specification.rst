@@ -892,7 +892,8 @@ Pins
 Routing layers
 --------------
 
-Signals route on M1 to M7. M8 and M9 carry the power grid.
+Signals route on M1 to M7. The router is given M2 to M7, and M1 carries only
+the cells' own pins and the rails. M8 and M9 carry the power grid.
 
 Power grid
 ==========
