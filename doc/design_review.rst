@@ -97,7 +97,7 @@ its runs or its run record have been seen to pass.
        integration notes give the drop of the block alone.
      - The IR-drop check of sign-off, with the feed points of the integration
        notes
-     - open: the first whole run read 2.05% on VDD
+     - passes: 1.18% on VDD in the second whole run (2.05% in the first)
    * - DR-10
      - With one-vector occasions, a FIFO shorter than the occasion ends in
        flight throttles the input although the consumer is always ready.

@@ -38,18 +38,21 @@ synchronizers.
      - Routed layout
    * - Insertion delay, slow corner
      - 350 ps
-     - 233 ps
+     - 252 ps
    * - Insertion delay, typical corner
      -
-     - 173 ps
+     - 187 ps
    * - Insertion delay, fast corner
      -
-     - 139 ps
+     - 150 ps
    * - Skew over all registers
      - 80 ps
-     - 27 ps
+     - 35 ps
 
-The figures come from the sign-off run recorded in ``runs/2026-12-24-signoff.rst``.
+The figures come from the sign-off run recorded in
+``runs/2026-12-24-signoff-2.rst``. Over every register and the eight macro
+clock pins, the project's clock script reads 280 ps of insertion and 39 ps of
+skew at the slow corner.
 
 The block is one level with no hardened block inside it, so its sign-off
 timing is already flat: every path, the macros' included, is timed on the

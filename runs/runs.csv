@@ -18,3 +18,5 @@ eco_forced_missed_only,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,14366,51064,re
 final,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,slow setup +15.4 ps; fast hold +1.1 ps; insertion 266.2 ps; skew 30.3 ps; one M1 corner-spacing marker; GDS with empty macro cells
 fixes_final,2026-12-24,uncommitted,final,0.0,0.0,7.0,0,0,14430,51652,"buffer_ports on 170 data ports; signals on M2-M7; M7 straps 5.4 um per rail; M8 and M9 straps 2.0 um; macro straps centred on their supply stripes; slow setup +2.2 ps on rst_n to s_axis_tready; skew 39.3 ps"
 signoff_fixes,2026-12-24,uncommitted,signoff,0.0,0.0,8.6,0,0,14430,51652,"--only drc,routing,ir,electrical,slack: all items pass but the five stale pending rows; IR VDD 1.18% (8.29 mV), VSS 1.07%; DRC 0 judged (56 windows), 123712 stock-rule markers; setup +31.1 ps SS; rst_n to s_axis_tready +40.0 ps"
+signoff_full_2,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,"whole sign-off: SIGNOFF OPEN (record only); setup +31.1 ps SS, hold +8.6 ps FF; insertion 252 ps, skew 35 ps; IR VDD 1.18%; DRC 0; router 0; power 45.2 mW"
+signoff_full_3,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,"whole sign-off with --record: SIGNOFF PASS; same layout and figures as signoff_full_2; runs/signoff.csv written"
