@@ -1,6 +1,8 @@
 # Bega-BSE limits, from the specification
 kind = "block"
 kit = "asap7"
+# cells is a ceiling at twice the plan of about 50,000 placed cells, because synthesis
+# settings alone move the count by half. The cell report measures the plan itself.
 cells = 100000
 
 [limits]
@@ -62,3 +64,9 @@ macro_mw.fakeram_256x64 = 0.3
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 8.0
+
+# Die of the outline fixed at RTL freeze: 54% starting utilization of the frozen
+# netlist, aspect 1:1.4 with the west and east edges long, 138.834 x 192.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 26800
