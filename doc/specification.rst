@@ -803,6 +803,26 @@ replicated valid copy enables. Control flops (valid bits, counters, the table)
 are not gated. ``scan_en`` drives the test enable of the clock gates and opens
 them while the chains shift.
 
+Clock transition
+----------------
+
+Sign-off holds the clock pins of the registers to 60 ps of slew at the typical
+corner (TT). The tree is built and checked at the slow corner (SS), so the
+limit is carried over with the smallest ratio of slow to typical slew that the
+tree shows. Wires do not slow down with the corner, so the ratio is lowest on
+the long nets of the trunk and the leaf buffers' inputs. Over the 13,344 pins
+of the routed tree of commit f09602a the ratio lies between 1.14 and 1.51
+(median 1.38), which gives::
+
+   S_clock = 60 ps * 1.14 = 68 ps   (slow corner)
+
+Both modes set ``set_max_transition -clock_path 68``. The limit binds every pin
+of the tree, that is buffer inputs, clock-gate pins and register and macro
+clock pins, at every corner, and the tree is built to meet it at the slow
+corner. The clock script of the layout flow reads the slew at each of these
+pins in both modes at the slow, typical and fast corners, and fails above the
+limit.
+
 Floorplan
 =========
 

@@ -18,13 +18,13 @@ foreach macro $macro_masters {
 }
 
 # Read timing views at the slow and fast corners, or at those that LAYOUT_CORNERS names
-# The macros ship one typical view, which serves at both corners.
+# The macros ship one typical view, which serves at every corner.
 set corners {slow fast}
 if {[info exists ::env(LAYOUT_CORNERS)]} {
   set corners $::env(LAYOUT_CORNERS)
 }
 define_corners {*}$corners
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS fast FF typical TT} {
   if {$corner ni $corners} {
     continue
   }

@@ -5,6 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Keep every clock edge within 68 ps at the slow corner, the typical corner's 60 ps at the tree's lowest slew ratio
+set_max_transition -clock_path 68 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

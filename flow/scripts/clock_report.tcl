@@ -129,16 +129,23 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
-# Read the clock-path slew limit that the constraints set, if any
+# Read the clock-path slew limit that the constraints set
 set slew_limit ""
 set handle [open $sdc_file]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+)([0-9.]+)} $line -> value] ||
-      [regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $line -> value]} {
-    set slew_limit $value
+  if {![regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
+    continue
+  }
+  if {![regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks clk\]\s*$} $line -> slew_limit]} {
+    puts "Clock: FAIL, unread clock-path slew limit: $line"
+    exit 1
   }
 }
 close $handle
+if {$slew_limit eq ""} {
+  puts "Clock: FAIL, [file tail $sdc_file] sets no clock-path slew limit"
+  exit 1
+}
 
 # Find the slowest edges on the tree
 set slews {}
@@ -146,22 +153,30 @@ set over 0
 foreach name $tree_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    lappend faults "tree pin $name is unknown to the timer"
     continue
   }
   set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    lappend faults "no slew at $name"
+    continue
+  }
   lappend slews [list $slew [get_full_name $pin]]
-  if {$slew_limit ne "" && $slew > $slew_limit} {
+  if {$slew > $slew_limit} {
     incr over
   }
 }
 set slews [lsort -real -decreasing -index 0 $slews]
+set handle [open [file join $results_dir clock_slews_${mode}_$corner.tsv] w]
+foreach item $slews {
+  puts $handle [format "%.2f\t%s" {*}$item]
+}
+close $handle
 puts [format "Clock: %d pins on the tree, slowest edges:" [llength $slews]]
 foreach item [lrange $slews 0 4] {
   puts [format "Clock:   %.1f ps at %s" {*}$item]
 }
-if {$slew_limit eq ""} {
-  puts "Clock: the constraints set no clock-path slew limit"
-} elseif {$over > 0} {
+if {$over > 0} {
   lappend faults [format "%d tree pins over the clock-path slew limit of %s ps" $over $slew_limit]
 } else {
   puts "Clock: every tree pin within the clock-path slew limit of $slew_limit ps"
