@@ -25,7 +25,7 @@ LAYOUT_TOOL_INPUTS := tools/layout.mk
 
 # $(call run_clock_report,STAGE): check the clock tree of one stage in each mode, one corner a session
 CLOCK_MODES ?= func shift
-CLOCK_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typical fast
 define run_clock_report
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
