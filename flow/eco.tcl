@@ -29,11 +29,13 @@ if {[info exists ::env(ECO_FORCE)]} {
 }
 
 # Keep the routed design as it is where nothing fails
-# The extraction above drops the router's patches from the open design, so the saved files are copied instead.
+# The extraction above drops the router's patches from the open design, so the saved files are copied instead,
+# and dated now so that make sees the stage as done.
 if {$setup_misses == 0 && $hold_misses == 0} {
   puts "ECO: setup and hold met at both corners, nothing to repair"
   foreach extension {odb def v} {
     file copy -force $results_dir/5_route.$extension $results_dir/5_eco.$extension
+    file mtime $results_dir/5_eco.$extension [clock seconds]
   }
   puts "Saved $results_dir/5_eco.odb, a copy of 5_route.odb"
   exit 0
