@@ -11,11 +11,40 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 set process [dict get {slow ss fast ff} $corner]
-puts "Views: $corner corner"
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+puts "Views: $corner corner, $mode mode"
+
+# Put the project's own title line in place of the writer's first comment line
+# The committed views are compared with rebuilt ones, so the title names the make target, not a date.
+proc retitle {path comment} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set lines [split $text \n]
+  if {[regexp {^\s*(/\*|#).*generated-by} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set handle [open $path w]
+  puts $handle $comment
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}
 
 # Read the final layout and its extracted parasitics
 read_db $results_dir/6_final.odb
 read_spef $results_dir/6_final.spef
+
+# Write the constraints of a mode as applied, and nothing else
+if {[info exists ::env(VIEWS_SDC_ONLY)] && $::env(VIEWS_SDC_ONLY)} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set constraints $views_dir/$design_name.$mode.sdc
+  write_sdc -map_hpins $constraints
+  retitle $constraints "# bega_bse $mode mode constraints as applied, written by make views (flow/views.tcl)"
+  puts "Views: wrote $constraints"
+  exit
+}
 
 # Copy the constraints without their input drivers
 # The timing model counts the clock port's driving cell into every arc, so it is written without set_driving_cell.
@@ -38,14 +67,16 @@ set_propagated_clock [all_clocks]
 # Write the timing model of this corner
 set library $views_dir/${design_name}_$process.lib
 write_timing_model -corner $corner -library_name ${design_name}_$process -cell_name $design_name $library
+retitle $library "/* bega_bse timing model, $corner corner, func mode, written by make views (flow/views.tcl) */"
 puts "Views: wrote $library"
 
-# Write the abstract, the netlist and the constraints, which hold for every corner
+# Write the abstract and the netlist, which hold for every corner
 if {[info exists ::env(VIEWS_LIBERTY_ONLY)] && $::env(VIEWS_LIBERTY_ONLY)} {
   exit
 }
 set block [ord::get_db_block]
 write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+retitle $views_dir/$design_name.lef "# bega_bse abstract, written by make views (flow/views.tcl)"
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 puts [format "Views: wrote %s, %g x %g um, %d pins" $views_dir/$design_name.lef \
@@ -60,7 +91,3 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 }
 write_verilog -remove_cells $physical $views_dir/$design_name.v
 puts "Views: wrote $views_dir/$design_name.v"
-
-# Write the constraints as applied
-write_sdc -map_hpins $views_dir/$design_name.sdc
-puts "Views: wrote $views_dir/$design_name.sdc"
