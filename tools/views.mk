@@ -8,24 +8,25 @@ FUNC_SDC ?= flow/constraints/bega_bse.func.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_TOOL ?= laypnr
 VIEWS_DIR ?= build/views
+SHIFT_SDC ?= flow/constraints/bega_bse.shift.sdc
 VIEWS_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/setup.tcl flow/config.tcl \
-  flow/scan.tcl $(FUNC_SDC) tools/views.mk
+  flow/scan.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/views.mk
 
-# $(call run_views,CORNER,SETTINGS): write the views of one corner in a session of its own
+# $(call run_views,SESSION,CORNER,MODE,SETTINGS): write some views of one corner and mode in a session of its own
 define run_views
 	@mkdir -p $(VIEWS_DIR)/work
-	@echo "== views: $(1) corner"
+	@echo "== views: $(1), $(2) corner, $(3) mode"
 	@start=$$(date +%s); \
 	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
-	LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
-	LAYOUT_CORNERS=$(1) \
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(2) \
+	LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$(3).sdc) \
+	LAYOUT_CORNERS=$(2) VIEWS_MODE=$(3) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(4) \
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(VIEWS_DIR)/work/views_$(1).log flow/views.tcl \
 	  > $(VIEWS_DIR)/work/views_$(1).out 2>&1; \
 	status=$$?; \
 	grep -E '^Views:|ERROR' $(VIEWS_DIR)/work/views_$(1).out; \
 	if [ $$status -ne 0 ]; then tail -25 $(VIEWS_DIR)/work/views_$(1).out; fi; \
-	echo "== views: $(1) corner, exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/work/views_$(1).log"; \
+	echo "== views: $(1), exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/work/views_$(1).log"; \
 	exit $$status
 endef
 
@@ -36,11 +37,14 @@ $(VIEWS_DIR)/views.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== views: inputs changed"; fi
 
 # The slow session also writes the views that do not depend on the corner
-$(VIEWS_DIR)/bega_bse_ss.lib $(VIEWS_DIR)/bega_bse.lef $(VIEWS_DIR)/bega_bse.v $(VIEWS_DIR)/bega_bse.sdc &: $(VIEWS_DIR)/views.inputs
-	$(call run_views,slow)
+$(VIEWS_DIR)/bega_bse_ss.lib $(VIEWS_DIR)/bega_bse.lef $(VIEWS_DIR)/bega_bse.v &: $(VIEWS_DIR)/views.inputs
+	$(call run_views,slow,slow,func)
 
 $(VIEWS_DIR)/bega_bse_ff.lib: $(VIEWS_DIR)/views.inputs
-	$(call run_views,fast,VIEWS_LIBERTY_ONLY=1)
+	$(call run_views,fast,fast,func,VIEWS_LIBERTY_ONLY=1)
+
+$(VIEWS_DIR)/bega_bse.%.sdc: $(VIEWS_DIR)/views.inputs
+	$(call run_views,$*_sdc,slow,$*,VIEWS_SDC_ONLY=1)
 
 $(VIEWS_DIR)/bega_bse.gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -52,5 +56,5 @@ $(VIEWS_DIR)/bega_bse.spef: $(LAYOUT_DIR)/6_final.spef
 
 FORCE:
 
-views: $(addprefix $(VIEWS_DIR)/bega_bse,.lef _ss.lib _ff.lib .v .sdc .gds .spef)
+views: $(addprefix $(VIEWS_DIR)/bega_bse,.lef _ss.lib _ff.lib .v .func.sdc .shift.sdc .gds .spef)
 	@ls -l $^
