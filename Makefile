@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout \
-  model-test signoff-function signoff-early cell-report signoff readme_image FORCE
+  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image FORCE
 
 SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
@@ -166,6 +166,16 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/readme_image.tcl > $(LAYOUT_DIR)/readme_image.log 2>&1
+
+# Floorplan picture for the README, committed with this rule as its generator
+floorplan_image: $(LAYOUT_DIR)/6_final.def flow/scripts/floorplan_image.py
+	$(KLAYOUT_PYTHON) flow/scripts/floorplan_image.py --def $< \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --out doc/images/floorplan.png > $(LAYOUT_DIR)/floorplan_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/floorplan_image.log; exit 1; }
+	@grep '^Floorplan image:' $(LAYOUT_DIR)/floorplan_image.log
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)/[2-6]_* $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png
