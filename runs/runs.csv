@@ -1,22 +1,22 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
-trial_synthesis,2026-12-23,uncommitted,synthesis,-80.6,-18229.5,,,,6235.0,42179,COLUMNS=2; slow corner; ideal clocks and fan-out wires; layout estimate met by 2 ps; SLVT 5.9%; placed estimate 50500
-cts_leaf_hang,2026-12-24,uncommitted,cts,0.0,0.0,0.4,,,13891,49023,slow setup +6.5 ps; insertion 282.1 ps; skew 30.2 ps; 75.5 ps edge at a macro buffer 66.7 um from its feed
-cts_chain_hang,2026-12-24,uncommitted,cts,0.0,0.0,-0.4,,,,48731,clock check failed: skew 116.6 ps; north codebook clocked at 173.0 ps through six buffers
-cts_halfway_hang,2026-12-24,uncommitted,cts,0.0,0.0,0.1,,,13888,49052,slow setup +5.6 ps; insertion 281.8 ps; skew 30.0 ps; 4599 hold buffers
-route_first,2026-12-24,uncommitted,route,0.0,0.0,3.0,0,391,13966,49938,slow setup +10.6 ps; 340 markers at the 1R1W pin edge; via pads 19 nm from its supply stripes
-route_pins_on_m5,2026-12-24,uncommitted,route,0.0,0.0,0.5,0,21,13930,49573,slow setup +15.8 ps; 15 markers at the north codebook pin corner; 4 at abutting power macros
-route_layer_adjustment,2026-12-24,uncommitted,route,,,,47,,,,a quarter of each layer held back; stopped before detailed routing; dropped
-route_corner_adjustment,2026-12-24,uncommitted,route,,,,92,,,,30% held back at codebook pin corners; stopped before detailed routing; dropped
-route_delay_cells,2026-12-24,uncommitted,route,0.0,0.0,0.5,0,1,,49197,slow setup +18.8 ps; HB delay cells for hold: 3366 hold cells in place of 4599
-route_new_rtl,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,2,14366,51064,slow setup +15.4 ps; new RTL; M1 corner spacing at delay cell pins; GDS written
-route_mend_rounds,2026-12-24,uncommitted,route,0.0,0.0,1.1,0,0,,51064,rerouting the marked cells' nets cleared the markers but left 3 opens; final extraction stopped (RCX-0577)
-route_mend_undo,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,a reroute round that leaves opens is taken back; one M1 corner-spacing marker at a delay cell pin
-route_delay_cell_padding,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,3,14367,51044,a free site beside each delay cell; three M1 corner-spacing markers; dropped
+trial_synthesis,2026-12-23,before ee0ddca,synthesis,-80.6,-18229.5,,,,6235.0,42179,COLUMNS=2; slow corner; ideal clocks and fan-out wires; layout estimate met by 2 ps; SLVT 5.9%; placed estimate 50500
+cts_leaf_hang,2026-12-24,before 88b6d04,cts,0.0,0.0,0.4,,,13891,49023,slow setup +6.5 ps; insertion 282.1 ps; skew 30.2 ps; 75.5 ps edge at a macro buffer 66.7 um from its feed
+cts_chain_hang,2026-12-24,before 88b6d04,cts,0.0,0.0,-0.4,,,,48731,clock check failed: skew 116.6 ps; north codebook clocked at 173.0 ps through six buffers
+cts_halfway_hang,2026-12-24,before 88b6d04,cts,0.0,0.0,0.1,,,13888,49052,slow setup +5.6 ps; insertion 281.8 ps; skew 30.0 ps; 4599 hold buffers
+route_first,2026-12-24,before 88b6d04,route,0.0,0.0,3.0,0,391,13966,49938,slow setup +10.6 ps; 340 markers at the 1R1W pin edge; via pads 19 nm from its supply stripes
+route_pins_on_m5,2026-12-24,before 88b6d04,route,0.0,0.0,0.5,0,21,13930,49573,slow setup +15.8 ps; 15 markers at the north codebook pin corner; 4 at abutting power macros
+route_layer_adjustment,2026-12-24,before 88b6d04,route,,,,47,,,,a quarter of each layer held back; stopped before detailed routing; dropped
+route_corner_adjustment,2026-12-24,before 88b6d04,route,,,,92,,,,30% held back at codebook pin corners; stopped before detailed routing; dropped
+route_delay_cells,2026-12-24,before 88b6d04,route,0.0,0.0,0.5,0,1,,49197,slow setup +18.8 ps; HB delay cells for hold: 3366 hold cells in place of 4599
+route_new_rtl,2026-12-24,before 88b6d04,final,0.0,0.0,1.1,0,2,14366,51064,slow setup +15.4 ps; new RTL; M1 corner spacing at delay cell pins; GDS written
+route_mend_rounds,2026-12-24,before 88b6d04,route,0.0,0.0,1.1,0,0,,51064,rerouting the marked cells' nets cleared the markers but left 3 opens; final extraction stopped (RCX-0577)
+route_mend_undo,2026-12-24,before 88b6d04,final,0.0,0.0,1.1,0,1,14366,51064,a reroute round that leaves opens is taken back; one M1 corner-spacing marker at a delay cell pin
+route_delay_cell_padding,2026-12-24,before 88b6d04,final,0.0,0.0,1.1,0,3,14367,51044,a free site beside each delay cell; three M1 corner-spacing markers; dropped
 signoff_full_1,2026-12-24,88b6d04,signoff,0.0,0.0,7.7,0,51,14366,51064,"whole sign-off: SIGNOFF FAIL; setup +27.0 ps SS, hold +7.7 ps FF; insertion 233 ps, skew 27 ps; IR VDD 2.05%; DRC 51 (M5.W.3 50, V0.M1.AUX.3 1); 1 router marker; 2 ports without buffer; power 45.0 mW"
-eco_forced_margin,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,,52560,repair path forced on the routed design: 1496 hold cells for ends under the 10 ps margin; hold unchanged; now pads missed ends only
-eco_forced_missed_only,2026-12-24,uncommitted,eco,0.0,0.0,1.1,0,1,14366,51064,repair path forced again: no hold violation found; design unchanged; 2.5 min
-final,2026-12-24,uncommitted,final,0.0,0.0,1.1,0,1,14366,51064,slow setup +15.4 ps; fast hold +1.1 ps; insertion 266.2 ps; skew 30.3 ps; one M1 corner-spacing marker; GDS with empty macro cells
-fixes_final,2026-12-24,uncommitted,final,0.0,0.0,7.0,0,0,14430,51652,"buffer_ports on 170 data ports; signals on M2-M7; M7 straps 5.4 um per rail; M8 and M9 straps 2.0 um; macro straps centred on their supply stripes; slow setup +2.2 ps on rst_n to s_axis_tready; skew 39.3 ps"
-signoff_fixes,2026-12-24,uncommitted,signoff,0.0,0.0,8.6,0,0,14430,51652,"--only drc,routing,ir,electrical,slack: all items pass but the five stale pending rows; IR VDD 1.18% (8.29 mV), VSS 1.07%; DRC 0 judged (56 windows), 123712 stock-rule markers; setup +31.1 ps SS; rst_n to s_axis_tready +40.0 ps"
+eco_forced_margin,2026-12-24,before 0864ad7,eco,0.0,0.0,1.1,0,1,,52560,repair path forced on the routed design: 1496 hold cells for ends under the 10 ps margin; hold unchanged; now pads missed ends only
+eco_forced_missed_only,2026-12-24,before 0864ad7,eco,0.0,0.0,1.1,0,1,14366,51064,repair path forced again: no hold violation found; design unchanged; 2.5 min
+final,2026-12-24,before 0864ad7,final,0.0,0.0,1.1,0,1,14366,51064,slow setup +15.4 ps; fast hold +1.1 ps; insertion 266.2 ps; skew 30.3 ps; one M1 corner-spacing marker; GDS with empty macro cells
+fixes_final,2026-12-24,before f09602a,final,0.0,0.0,7.0,0,0,14430,51652,buffer_ports on 170 data ports; signals on M2-M7; M7 straps 5.4 um per rail; M8 and M9 straps 2.0 um; macro straps centred on their supply stripes; slow setup +2.2 ps on rst_n to s_axis_tready; skew 39.3 ps
+signoff_fixes,2026-12-24,before f09602a,signoff,0.0,0.0,8.6,0,0,14430,51652,"--only drc,routing,ir,electrical,slack: all items pass but the five stale pending rows; IR VDD 1.18% (8.29 mV), VSS 1.07%; DRC 0 judged (56 windows), 123712 stock-rule markers; setup +31.1 ps SS; rst_n to s_axis_tready +40.0 ps"
 signoff_full_2,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,"whole sign-off: SIGNOFF OPEN (record only); setup +31.1 ps SS, hold +8.6 ps FF; insertion 252 ps, skew 35 ps; IR VDD 1.18%; DRC 0; router 0; power 45.2 mW"
-signoff_full_3,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,"whole sign-off with --record: SIGNOFF PASS; same layout and figures as signoff_full_2; runs/signoff.csv written"
+signoff_full_3,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,whole sign-off with --record: SIGNOFF PASS; same layout and figures as signoff_full_2; runs/signoff.csv written
