@@ -112,6 +112,26 @@ module bega_bse_tb;
   longint      steady_cycles  = 0;
   int          steady_vector_beats = 0;
 
+  // port accounting
+  int           offer_cycles    = 0;
+  int           gap_cycles      = 0;
+  int           wait_cycles     = 0;
+  int           sink_cycles     = 0;
+  int           sink_stalls     = 0;
+  int           report_waits    = 0;
+  int           reports_waited  = 0;
+  int           reports_exact   = 0;
+  int           beats_monitored = 0;
+  int           dropped_beats   = 0;
+  bit           offer_open      = 1'b0;
+  logic [100:0] offer_beat      = '0;
+  bit           report_held     = 1'b0;
+  int           packet_position = 0;
+  logic [1:0]   packet_type     = 2'd0;
+  int           vectors_good    = 0;
+  int           occasion_ends   = 0;
+  int           segment_ends    = 0;
+
   // step the random streams
   function automatic int unsigned xorshift(inout int unsigned state);
     state ^= state << 13;
@@ -247,6 +267,8 @@ module bega_bse_tb;
                expected[segment_start[s] + k][63:0]);
       $display("  observed: %s (%016h)", describe(word), word);
       fail($sformatf("report mismatch in segment %0d, report %0d", s, k));
+    end else begin
+      reports_exact++;
     end
     segment_observed[s] = k + 1;
   endtask
@@ -297,7 +319,30 @@ module bega_bse_tb;
       $display("%s: %0d beats presented in the first cycle after a reset", test_name, first_cycle_beats);
     if (run == RUN_RESET_BEATS && first_cycle_beats == 0)
       fail("no beat was presented in the first cycle after a reset");
+
+    // account for every beat and occasion end
+    if (beats_monitored < beats) begin
+      dropped_beats += beats - beats_monitored;
+      fail($sformatf("%0d beats of the case were never taken", beats - beats_monitored));
+    end
+    if (segment_observed[last] < segment_ends)
+      fail($sformatf("%0d occasion ends taken after the last reset gave %0d reports", segment_ends,
+                     segment_observed[last]));
+
     if (run == RUN_WORKLOAD) begin
+      $display("%s: input gaps in %0d of %0d cycles (%0.2f%%), %0d cycles waiting on s_axis_tready",
+               test_name, gap_cycles, offer_cycles,
+               100.0 * real'(gap_cycles) / real'(offer_cycles > 0 ? offer_cycles : 1), wait_cycles);
+      $display("%s: m_axis_tready low in %0d of %0d cycles (%0.2f%%), %0d reports waited %0d cycles",
+               test_name, sink_stalls, sink_cycles,
+               100.0 * real'(sink_stalls) / real'(sink_cycles > 0 ? sink_cycles : 1), reports_waited,
+               report_waits);
+      $display("%s: %0d vectors and %0d occasion ends taken, %0d of %0d reports bit-exact", test_name,
+               vectors_good, occasion_ends, reports_exact, reports);
+      $display("%s: %0d beats dropped, %0d occasion ends without a report", test_name, dropped_beats,
+               segment_ends - segment_observed[last]);
+      if (gap_cycles == 0) fail("the source left no input gap");
+      if (reports_waited == 0) fail("no report met m_axis_tready low");
       if (vector_beats < 8) begin
         fail("no sample vectors to measure");
       end else begin
@@ -348,6 +393,22 @@ module bega_bse_tb;
         first_cycle_beats++;
       beat_taken = s_axis_tvalid && ready === 1'b1 && !in_reset;
 
+      // hold every offered beat until it is taken, and take the beats in case order
+      if (!in_reset && offer_open
+          && (s_axis_tvalid !== 1'b1 || {s_axis_tlast, s_axis_tuser, s_axis_tdata} !== offer_beat)) begin
+        dropped_beats++;
+        fail($sformatf("beat %0d left s_axis before it was taken", beats_monitored));
+      end
+      if (beat_taken && (beats_monitored >= beats
+          || {s_axis_tlast, s_axis_tuser, s_axis_tdata} !== stimulus[beats_monitored][100:0])) begin
+        dropped_beats++;
+        fail($sformatf("beat %0d of the case was not the next beat taken", beats_monitored));
+      end
+      if (beat_taken)
+        beats_monitored++;
+      offer_open = !in_reset && s_axis_tvalid === 1'b1 && !beat_taken;
+      offer_beat = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+
       // check the report master
       if (judging && !in_reset && !was_in_reset) begin
         if ($isunknown(m_axis_tvalid))
@@ -368,6 +429,24 @@ module bega_bse_tb;
       if (report_taken)
         check_report(m_axis_tdata);
 
+      // measure the report back-pressure
+      if (after_reset)
+        report_held = 1'b0;
+      if (judging && !in_reset) begin
+        sink_cycles++;
+        if (!m_axis_tready)
+          sink_stalls++;
+        if (m_axis_tvalid === 1'b1 && !m_axis_tready) begin
+          report_waits++;
+          report_held = 1'b1;
+        end
+      end
+      if (report_taken) begin
+        if (report_held)
+          reports_waited++;
+        report_held = 1'b0;
+      end
+
       // measure input cycles per vector
       if (!in_reset && ready === 1'b1)
         ready_seen = 1'b1;
@@ -376,6 +455,15 @@ module bega_bse_tb;
         vector_cycles++;
         if (run == RUN_BACK_TO_BACK && ready_seen && !stall_started)
           steady_cycles++;
+      end
+
+      // measure the input gaps and waits
+      if (!in_reset && ready_seen && beats_taken < beats) begin
+        offer_cycles++;
+        if (s_axis_tvalid !== 1'b1)
+          gap_cycles++;
+        else if (ready !== 1'b1)
+          wait_cycles++;
       end
 
       // keep ready high while the consumer keeps up
@@ -395,6 +483,23 @@ module bega_bse_tb;
         beat_index++;
         beats_taken++;
         presenting = 1'b0;
+
+        // frame the packet to count good vectors and their occasion ends
+        if (packet_position == 0)
+          packet_type = s_axis_tuser[1:0];
+        if (s_axis_tlast) begin
+          if (packet_type == 2'd0 && packet_position == 7) begin
+            vectors_good++;
+            if (s_axis_tuser[19]) begin
+              occasion_ends++;
+              segment_ends++;
+            end
+          end
+          packet_position = 0;
+        end else begin
+          packet_position++;
+        end
+
         if (beats_taken >= next_progress) begin
           $display("%s: %s", test_name, status());
           next_progress += (beats + 7) / 8;
@@ -412,6 +517,8 @@ module bega_bse_tb;
           first_reset = 1'b0;
           judging     = 1'b1;
           ready_seen  = 1'b0;
+          packet_position = 0;
+          segment_ends    = 0;
         end
       end
 
