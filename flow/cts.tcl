@@ -18,7 +18,11 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin ne "" && [get_property [get_property $pin liberty_port] is_clock]} {
+    if {$pin eq ""} {
+      continue
+    }
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_clock]} {
       lappend macro_clock_pins $iterm
       lappend macro_pin_names [get_full_name $pin]
     }
@@ -39,7 +43,7 @@ foreach iterm $macro_clock_pins {
 }
 
 # Build the register tree with bounded skew
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_tree_skew
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $results_dir/4_cts_tree.rpt
 
 # Time the tree as built
@@ -177,8 +181,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 4_cts_tree
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 
 # Repair setup, then hold with room for the macros' input hold
 repair_timing -setup -setup_margin $setup_margin
@@ -193,11 +197,11 @@ check_supplies cts
 check_constraints 4_cts
 estimate_parasitics -placement
 report_stage_timing 4_cts
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 report_design_area
 report_cell_flavours
-report_cell_usage -verbose > $results_dir/4_cts_cells.rpt
+report_cell_usage -verbose -file $results_dir/4_cts_cells.rpt
 
 save_stage 4_cts
 save_netlist 4_cts

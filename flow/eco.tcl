@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing 5_eco_before
 
 # Find the checks that fail at either corner
@@ -53,7 +53,7 @@ if {$setup_misses > 0} {
 if {$hold_misses > 0} {
   set delay_cells [get_lib_cells $hold_delay_cells]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0 -hold_missed_only
+  repair_timing -hold -hold_margin 0 {*}[tool_options eco_hold_repair]
   set_dont_use $delay_cells
 }
 detailed_placement
@@ -83,5 +83,5 @@ save_stage 5_eco
 save_netlist 5_eco
 
 # Time the repaired design
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing 5_eco

@@ -44,7 +44,10 @@ set rows [expr {int(round($core_width * $core_aspect / $row_height))}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
   $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site_name
+set core_right [format %.3f [expr {$core_space + $sites * $site_width}]]
+set core_top [format %.3f [expr {$core_space + $rows * $row_height}]]
+initialize_floorplan -site $site_name -core_area [list $core_space $core_space $core_right $core_top] \
+  -die_area [list 0 0 [expr {$core_right + $core_space}] [expr {$core_top + $core_space}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -buffer_cell $port_buffer
 
 # Place once to learn where the flops sit
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}[tool_options global_placement]
 
 # Stitch the scan chains by location and buffer the scan enable
 set chains [scan_stitch_chains $scan_chains $scan_out_buffer]
@@ -31,7 +31,7 @@ set_dont_touch [lmap net $enable_nets {$net getName}]
 global_connect
 
 # Place again for timing, with the chains in
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density {*}[tool_options global_placement]
 
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
@@ -53,12 +53,12 @@ set worst [expr {[sta::worst_slack_scene $slow max] * 1e12}]
 set tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
 puts [format "Timing: slow corner, ideal clocks, worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps" \
   $worst [expr {min($worst, 0)}] $tns]
-report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $results_dir/3_place_paths.rpt
-report_checks -corner slow -path_delay max -group_path_count 50 -format end > $results_dir/3_place_endpoints.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -format end > $results_dir/3_place_hold.rpt
+report_checks -scenes slow -path_delay max -group_path_count 50 -format end > $results_dir/3_place_endpoints.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -format end > $results_dir/3_place_hold.rpt
 report_design_area
-report_cell_usage -verbose > $results_dir/3_place_cells.rpt
+report_cell_usage -verbose -file $results_dir/3_place_cells.rpt
 
 # Count the cells by threshold flavour, against the SLVT share of the specification
 set flavours [dict create L 0 R 0 SL 0]

@@ -76,7 +76,7 @@ puts "DRC: $markers markers from the router's checker"
 # Check the routed design
 set antennas [check_antennas -report_file $results_dir/5_route_antenna.rpt]
 puts "Antenna: $antennas nets over the rules after detailed routing"
-set faults [check_wiring]
+set faults [check_route_wiring]
 puts "Route: $faults wiring faults"
 if {$faults > 0} {
   write_db $results_dir/5_route_open.odb
@@ -93,5 +93,5 @@ save_stage 5_route
 save_netlist 5_route
 
 # Time the routed design on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing 5_route

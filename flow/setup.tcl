@@ -52,9 +52,11 @@ proc read_constraints {} {
   tee -variable messages [list read_sdc $sdc_file]
   set faults [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
 
-  # Pass over STA-1122, which the kit's fast RVT view raises for XOR2 and XNOR2 when the graph is built: it is
-  # a fault of that library, not of the constraints.
-  set faults [lsearch -all -inline -not $faults {*STA-1122*}]
+  # Pass over the messages that the layout tool's hooks name as faults of the libraries, not of the constraints
+  global tool_messages_passed
+  foreach pattern $tool_messages_passed {
+    set faults [lsearch -all -inline -not $faults $pattern]
+  }
   if {[llength $faults] > 0} {
     foreach line $faults {
       puts "Constraints: $line"
@@ -70,9 +72,12 @@ proc read_constraints {} {
 # Fail on untimed endpoints, unclocked registers and loops
 proc check_constraints {stage} {
   global results_dir
-  tee -file $results_dir/${stage}_check_setup.rpt -variable messages {
+  tee -variable messages {
     check_setup -verbose
   }
+  set handle [open $results_dir/${stage}_check_setup.rpt w]
+  puts -nonewline $handle $messages
+  close $handle
   set faults [regexp -all -inline -line -nocase {^.*warning.*$} $messages]
   if {[llength $faults] > 0} {
     foreach line $faults {
@@ -170,12 +175,12 @@ proc report_stage_timing {stage} {
     puts [format "Timing: %s corner, setup worst slack %.1f ps, TNS %.1f ps, hold worst slack %.1f ps, TNS %.1f ps" \
       $corner $setup $setup_tns $hold $hold_tns]
   }
-  report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $results_dir/${stage}_paths.rpt
-  report_checks -corner slow -path_delay max -group_path_count 50 -format end > $results_dir/${stage}_endpoints.rpt
-  report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+  report_checks -scenes slow -path_delay max -group_path_count 50 -format end > $results_dir/${stage}_endpoints.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $results_dir/${stage}_hold_paths.rpt
-  report_checks -corner fast -path_delay min -group_path_count 50 -format end > $results_dir/${stage}_hold.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 50 -format end > $results_dir/${stage}_hold.rpt
 }
 
 # Count the cells by threshold flavour, against the SLVT share of the specification
@@ -228,59 +233,25 @@ proc count_drc_markers {report} {
   return $markers
 }
 
-# Mend the markers that detailed routing leaves: first on the wires as they stand, then by routing their nets anew
-# A marker at a pin often needs a new way into it, so the nets of every cell on a marked net are cleared too.
-# A round that leaves more markers and wiring faults than it found, or any new open, is taken back.
+# Give the layout tool's own options and steps their stock defaults
+# tools/ hands over a file in LAYOUT_TOOL_HOOKS that sets the options below and replaces the two procs. Stock
+# OpenROAD has no wiring check, so a route there fails rather than pass unchecked, and it mends no marker.
+set tool_step_options [dict create]
+set tool_messages_passed {}
+set tool_view_stamp ""
+proc tool_options {step} {
+  global tool_step_options
+  if {[dict exists $tool_step_options $step]} {
+    return [dict get $tool_step_options $step]
+  }
+  return {}
+}
+proc check_route_wiring {} {
+  error "Route: no wiring check without the layout tool's hooks"
+}
 proc mend_markers {report} {
-  set markers [count_drc_markers $report]
-  if {$markers == 0} {
-    return 0
-  }
-  finish_route
-  set markers [count_drc_markers $report]
-  set faults [check_wiring]
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
-    set handle [open $report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-    close $handle
-    set nets {}
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL"} {
-        continue
-      }
-      lappend nets $net
-      foreach iterm [$net getITerms] {
-        foreach neighbour [[$iterm getInst] getITerms] {
-          if {[$neighbour getNet] ne "NULL"} {
-            lappend nets [$neighbour getNet]
-          }
-        }
-      }
-    }
-
-    begin_trial
-    set cleared 0
-    foreach net [lsort -unique $nets] {
-      if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "DRC: $markers markers left, routing $cleared nets at them anew, round $round"
-    detailed_route -verbose 1
-    set new_markers [count_drc_markers $report]
-    set new_faults [check_wiring]
-    if {$new_faults > $faults || $new_markers + $new_faults >= $markers + $faults} {
-      end_trial -undo
-      puts "DRC: round $round taken back, it left $new_markers markers and $new_faults wiring faults"
-      set markers [count_drc_markers $report]
-      break
-    }
-    end_trial -keep
-    set markers $new_markers
-    set faults $new_faults
-  }
-  return $markers
+  return [count_drc_markers $report]
+}
+if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
+  source $::env(LAYOUT_TOOL_HOOKS)
 }

@@ -17,11 +17,12 @@ puts "Views: $corner corner, $mode mode"
 # Put the project's own title line in place of the writer's first comment line
 # The committed views are compared with rebuilt ones, so the title names the make target, not a date.
 proc retitle {path comment} {
+  global tool_view_stamp
   set handle [open $path]
   set text [read $handle]
   close $handle
   set lines [split $text \n]
-  if {[regexp {^\s*(/\*|#).*generated-by} [lindex $lines 0]]} {
+  if {$tool_view_stamp ne "" && [regexp $tool_view_stamp [lindex $lines 0]]} {
     set lines [lrange $lines 1 end]
   }
   set handle [open $path w]
@@ -66,7 +67,7 @@ set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
 set library $views_dir/${design_name}_$process.lib
-write_timing_model -corner $corner -library_name ${design_name}_$process -cell_name $design_name $library
+write_timing_model -scene $corner -library_name ${design_name}_$process -cell_name $design_name $library
 retitle $library "/* bega_bse timing model, $corner corner, func mode, written by make views (flow/views.tcl) */"
 puts "Views: wrote $library"
 

@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin ne "" && [get_property [get_property $pin liberty_port] is_clock]} {
+    if {$pin eq ""} {
+      continue
+    }
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_clock]} {
       lappend macro_pins $pin
     }
   }
