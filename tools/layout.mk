@@ -11,6 +11,7 @@ define run_layout
 	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
 	LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log $(2) \
 	  > $(LAYOUT_DIR)/$(1).out 2>&1; \
 	status=$$?; \
@@ -21,7 +22,7 @@ define run_layout
 	exit $$status
 endef
 
-LAYOUT_TOOL_INPUTS := tools/layout.mk
+LAYOUT_TOOL_INPUTS := tools/layout.mk tools/layout_hooks.tcl
 
 # $(call run_clock_report,STAGE): check the clock tree of one stage in each mode, one corner a session
 CLOCK_MODES ?= func shift
@@ -34,6 +35,7 @@ define run_clock_report
 	    LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$$mode.sdc) \
 	    LAYOUT_CORNERS=$$corner CLOCK_MODE=$$mode \
 	    CLOCK_LAYOUT=$(abspath $(LAYOUT_DIR)/$(1).odb) \
+	    LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/scripts/clock_report.tcl \
 	      > $(LAYOUT_DIR)/$(1)_clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^Clock:' $(LAYOUT_DIR)/$(1)_clock_$${mode}_$$corner.log \

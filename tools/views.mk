@@ -10,7 +10,7 @@ LAYOUT_TOOL ?= laypnr
 VIEWS_DIR ?= build/views
 SHIFT_SDC ?= flow/constraints/bega_bse.shift.sdc
 VIEWS_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/setup.tcl flow/config.tcl \
-  flow/scan.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/views.mk
+  flow/scan.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/views.mk tools/layout_hooks.tcl
 
 # $(call run_views,SESSION,CORNER,MODE,SETTINGS): write some views of one corner and mode in a session of its own
 define run_views
@@ -21,6 +21,7 @@ define run_views
 	LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$(3).sdc) \
 	LAYOUT_CORNERS=$(2) VIEWS_MODE=$(3) \
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(4) \
+	LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(VIEWS_DIR)/work/views_$(1).log flow/views.tcl \
 	  > $(VIEWS_DIR)/work/views_$(1).out 2>&1; \
 	status=$$?; \
