@@ -32,7 +32,7 @@ define run_views
 endef
 
 # Rerun the views when the content of an input changes, not its date
-$(VIEWS_DIR)/views.inputs: FORCE
+$(VIEWS_DIR)/views.inputs: $(VIEWS_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(VIEWS_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== views: inputs changed"; fi
