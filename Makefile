@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout \
-  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image FORCE
+  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths FORCE
 
 SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
@@ -133,14 +133,40 @@ cell-report:
 	exit $$status
 
 # Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
-# Each part runs even when an earlier one fails, and make fails if any did.
+# Each part runs even when an earlier one fails, and make fails if any did. SIGNOFF_FLAGS=--release runs the
+# release bars.
+SIGNOFF_FLAGS ?=
 signoff: final views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out build/signoff/bega_bse || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory xprop-sim || status=1; \
-	$(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final || status=1; \
-	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final || status=1; \
+	@status=0; summary=""; start=$$(date +%s); \
+	part() { name=$$1; shift; if "$$@"; then summary="$$summary|PASS $$name"; else status=1; summary="$$summary|FAIL $$name"; fi; }; \
+	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out build/signoff/bega_bse; \
+	part "scan shift" $(MAKE) --no-print-directory scan-sim; \
+	part "four-state reset" $(MAKE) --no-print-directory xprop-sim; \
+	part "cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final; \
+	part "clock report" $(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final; \
+	part "fixed paths" $(MAKE) --no-print-directory fixed-paths; \
+	echo "Sign-off summary, $$(( $$(date +%s) - start )) s after the views:"; \
+	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
+	exit $$status
+
+# Fixed paths of the specification on the final layout, with the sign-off's parasitics
+# No prerequisite: the SPEF comes from the sign-off run, and a layout remade here would not match it.
+FIXED_DEF ?= $(LAYOUT_DIR)/6_final.def
+FIXED_SPEF ?= build/signoff/bega_bse/parasitics/SS.spef
+FIXED_RESULTS ?= build/checks/fixed_paths
+
+fixed-paths:
+	@mkdir -p $(FIXED_RESULTS)
+	@FIXED_DEF=$(abspath $(FIXED_DEF)) FIXED_SPEF=$(abspath $(FIXED_SPEF)) \
+	FIXED_SDC_FUNC=$(abspath $(FUNC_SDC)) FIXED_SDC_SHIFT=$(abspath flow/constraints/bega_bse.shift.sdc) \
+	FIXED_RESULTS=$(abspath $(FIXED_RESULTS)) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/fixed_paths.tcl > $(FIXED_RESULTS)/fixed_paths.log 2>&1; \
+	status=$$?; \
+	grep '^Fixed paths:' $(FIXED_RESULTS)/fixed_paths.log; \
+	grep -q '^Fixed paths: PASS$$' $(FIXED_RESULTS)/fixed_paths.log || status=1; \
+	if [ $$status -ne 0 ] && ! grep -q '^Fixed paths: FAIL' $(FIXED_RESULTS)/fixed_paths.log; then \
+	  tail -5 $(FIXED_RESULTS)/fixed_paths.log; echo "Fixed paths: FAIL, openroad exited with $$status"; \
+	fi; \
 	exit $$status
 
 # Floorplan and scan targets of the placed design
