@@ -1,14 +1,14 @@
 name,figure,value
 bega_bse,bench_cycles_per_vector,8
-bega_bse,cell_area_um2,8145.07
+bega_bse,cell_area_um2,8153.28
 bega_bse,core_area_um2,25350.5
 bega_bse,die_area_um2,26764.4
 bega_bse,excepted_endpoints,0
 bega_bse,exceptions,2
-bega_bse,hold_slack_ns,0.008588
+bega_bse,hold_slack_ns,0.008596
 bega_bse,period_ns,1
-bega_bse,power_mw,45.2001
-bega_bse,setup_slack_ns,0.031057
+bega_bse,power_mw,45.1996
+bega_bse,setup_slack_ns,0.025675
 bega_bse,synth_cells,43541
 bega_bse,timed_endpoints,49778
-bega_bse,wire_length_um,299930
+bega_bse,wire_length_um,301938
