@@ -22,41 +22,29 @@ unchanged.
 Figures
 -------
 
-The first column is the RTL run of the changed testbench in the bench check of the sign-off
-command, run from the repository root:
+The figures come from the release run (``make signoff SIGNOFF_FLAGS=--release`` at commit 8df093f,
+``runs/2026-12-24-release.rst``). Its bench check ran the workload on the RTL, and its power check
+ran the same test on the routed netlist to collect the activity. Both printed the same lines.
 
-.. code-block:: text
-
-   $ signoff run signoff/bega_bse.toml --only design,bench -j 4 --out build/h2/bench
-
-The second column is the workload run that the whole sign-off run in ``build/signoff/full3`` made
-on the final netlist of the layout of commit f09602a, with the testbench before this change. That
-testbench printed no gap or back-pressure counts, so those rows give the duty of ``s_axis_tvalid``
-and ``m_axis_tready`` over the whole run, from its ``activity/activity.tcl``.
-
-=========================================  ===========================  ============================
-Figure                                     RTL, changed testbench       Final netlist, sign-off run
-=========================================  ===========================  ============================
-Beats offered and taken                    20,656 of 20,656             20,656 of 20,656
-Input gaps                                 2,349 of 23,005 cycles       ``s_axis_tvalid`` low 11.6%
-                                           (10.21%)                     of the run
-Cycles a beat waited on ``s_axis_tready``  0                            not counted
-``m_axis_tready`` low                      9,474 of 23,360 cycles       40.6% of the run
-                                           (40.56%)
-Reports that waited on ``m_axis_tready``   102, for 160 cycles          not counted
-Vectors and occasion ends taken            2,510 and 271                not counted
-Reports, bit-exact to the model            271 of 271                   271 checked, BENCH PASS
-Dropped beats                              0                            not counted
-Occasion ends without a report             0                            not counted
-``FIGURE cycles_per_vector``               8.00                         8.00
-Run length                                 23,364 cycles                23,363.5 ns
-=========================================  ===========================  ============================
+=========================================  ===================================================
+Figure                                     Release run, RTL and routed netlist
+=========================================  ===================================================
+Beats offered and taken                    20,656 of 20,656
+Input gaps                                 2,349 of 23,005 cycles (10.21%)
+Cycles a beat waited on ``s_axis_tready``  0
+``m_axis_tready`` low                      9,474 of 23,360 cycles (40.56%)
+Reports that waited on ``m_axis_tready``   102, for 160 cycles
+Vectors and occasion ends taken            2,510 and 271
+Reports, bit-exact to the model            271 of 271
+Dropped beats                              0
+Occasion ends without a report             0
+``FIGURE cycles_per_vector``               8.00
+Run length                                 23,364 cycles (23,363.5 ns)
+=========================================  ===================================================
 
 The gap share is counted from the first cycle with ``s_axis_tready`` high to the cycle that takes
 the last beat. The back-pressure is counted over every cycle after the reset, including the 300
-quiet cycles at the end. The cycle counts agree because the block sees the same stimulus and the
-same sink with either testbench. The RTL logs of all eleven runs are identical before and after the
-change, apart from the four new lines of the workload run.
+quiet cycles at the end.
 
 .. code-block:: text
 
@@ -69,32 +57,21 @@ change, apart from the four new lines of the workload run.
    BENCH PASS
 
 The bench check passed with all eleven runs at ``BENCH PASS`` and gave
-``bench_cycles_per_vector`` = 8. Verilator, run by hand with the sign-off's options
-(``build/h2/obj/bench +test=workload +period_ns=1``), and the simulator in four states printed the
-same lines for the workload run. With ``+seed=2`` to ``+seed=5`` the same build gave gap shares of
-9.66% to 10.27%, back-pressure of 39.97% to 40.28% and 8.00 cycles per vector.
+``bench_cycles_per_vector`` = 8. Before the release run, Verilator run by hand with the sign-off's
+options and the simulator in four states printed the same lines for the workload run, and seeds 2
+to 5 gave gap shares of 9.66% to 10.27%, back-pressure of 39.97% to 40.28% and 8.00 cycles per
+vector.
 
 Activity of the power analysis
 ------------------------------
 
-The power check of ``build/signoff/full3`` took its activity from the run ``test=workload`` on the
-final netlist, built in Verilator in ``activity/`` and run with ``+verilator+seed+1 +test=workload
-+period_ns=1``. No VCD or SAIF file was written. The sign-off command counted the toggles and the
-high time of every net during the simulation and wrote them as ``activity/activity.tcl``, with a
-toggle rate and a duty for each of 210,070 pins and ports. ``power/power.tcl`` sources that file
-after the parasitics. The configuration sets no window, so the activity covers the whole run from
-0 to 23,363.5 ns (``workload_ns`` in ``report.json``).
-
-.. code-block:: text
-
-   PASS  power        3 of 3 items passed, 1012 s
-   annotated   100 % (at least 95), of 209850 pins
-   total       45.2 mW on the run test=workload, mode func, corner TT
-   period/clk  the workload test=workload runs clk at 1 ns, and the mode func signs it off at 1 ns
-
-Its ``m_axis_tready`` duty of 0.594346 equals the 9,474 low cycles of the RTL run plus the 3.5 ns
-of reset, which shows that the window is the whole run. The power of the macros is the figure that the limits state, so the power and the IR drop
-are estimates.
+The power check took its activity from the run ``test=workload`` on the routed netlist, built in
+Verilator in the sign-off's ``activity/`` folder. No VCD or SAIF file is written. The sign-off
+command counts the toggles and the high time of every net during the simulation and writes them
+as ``activity/activity.tcl``, which ``power/power.tcl`` sources after the parasitics. The
+configuration sets no window, so the activity covers the whole run from 0 to 23,363.5 ns
+(``workload_ns``). Every pin was annotated, and the power at the typical corner is 45.2 mW, of
+which 28.3 mW is the macros' stated figure, so the power and the IR drop are estimates.
 
 The new checks on a bad input
 -----------------------------
@@ -123,9 +100,5 @@ Not checked
 - The dropped-beat check sees only the ports, because the testbench must not reach inside the
   block. A beat lost inside the block shows only in the reports, through the bit-exact comparison
   and the count of occasion ends.
-- Only the design and bench checks ran on the changed testbench. Gate-level simulation, coverage,
-  mutants and the power check were not run again with it. The activity and the 45.2 mW above come
-  from the testbench before the change.
-- The exact command line of the sign-off run in ``build/signoff/full3`` is not kept in that
-  folder. Its inputs in ``report.json`` name ``build/snapshot2/6_final.def``, the layout of commit
-  f09602a.
+- The faults above were planted in a copy of the testbench before the release run and are not
+  kept.

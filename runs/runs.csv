@@ -20,3 +20,8 @@ fixes_final,2026-12-24,before f09602a,final,0.0,0.0,7.0,0,0,14430,51652,buffer_p
 signoff_fixes,2026-12-24,before f09602a,signoff,0.0,0.0,8.6,0,0,14430,51652,"--only drc,routing,ir,electrical,slack: all items pass but the five stale pending rows; IR VDD 1.18% (8.29 mV), VSS 1.07%; DRC 0 judged (56 windows), 123712 stock-rule markers; setup +31.1 ps SS; rst_n to s_axis_tready +40.0 ps"
 signoff_full_2,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,"whole sign-off: SIGNOFF OPEN (record only); setup +31.1 ps SS, hold +8.6 ps FF; insertion 252 ps, skew 35 ps; IR VDD 1.18%; DRC 0; router 0; power 45.2 mW"
 signoff_full_3,2026-12-24,f09602a,signoff,0.0,0.0,8.6,0,0,14432,51652,whole sign-off with --record: SIGNOFF PASS; same layout and figures as signoff_full_2; runs/signoff.csv written
+closure_clock_limit,2026-12-24,74f174a,final,0.0,0.0,1.6,0,0,14439,51810,"clock-path limit 68 ps in both SDCs; slowest tree edge 54.9 ps SS (68.3 ps before); slow setup +20.9 ps at the router's extraction; 3 min 10 s from synthesis"
+closure_judge,2026-12-24,74f174a,signoff,0.0,0.0,8.6,0,,14439,51810,"--only slack,electrical,clocks,goals -j 6: slack, electrical and clocks pass, goals not judged without their checks; setup +25.7 ps SS; 9 min 16 s"
+closure_hooks,2026-12-24,37403eb,final,0.0,0.0,1.6,0,0,14439,51810,"tool options behind tools/layout_hooks.tcl; same floorplan, placement, tree, routing and SPEF as closure_clock_limit"
+signoff_record_4,2026-12-24,70f8b77,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 passed; own scripts pass; IR VDD 1.28%; power 45.2 mW; 27 min 28 s; runs/signoff.csv written"
+release_1_0,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty HOME: SIGNOFF PASS, 29 passed, lock compared apart; own scripts pass; layout and views equal to signoff_record_4; 30 min 59 s"
