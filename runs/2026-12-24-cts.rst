@@ -1,6 +1,10 @@
 Clock tree: hanging the macro clock pins
 =========================================
 
+This record is superseded. Its layouts came before the clock-path transition limit, and
+``runs/2026-12-24-closure.rst`` gives the tree that replaced them. The way the macro clock pins are
+hung on the register tree, as described here, still stands.
+
 The first runs of ``make cts`` built the register tree from the north-center ``clk`` pin with
 BUFx12 (LVT) cells, clock wires estimated on M5 and a skew bound of 50 ps, with the eight macro
 clock pins taken off the clock net beforehand. The tree itself came out well at the slow corner:

@@ -1,6 +1,10 @@
 Final stage, GDS and the clock check
 ====================================
 
+This record is superseded. The layout that it quotes (51,064 cells, one router marker, no sign-off
+run) was replaced by the layout of ``runs/2026-12-24-fixes.rst`` and then by that of
+``runs/2026-12-24-closure.rst``, which ``runs/2026-12-24-release.rst`` signs off.
+
 The routed design goes through the ECO stage, which found setup and hold met at both corners and
 kept the routed database as it was, and then through the final stage, which checks it again,
 extracts it and writes the views. The figures below are from the last run from a clean

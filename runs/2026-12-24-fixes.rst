@@ -1,6 +1,10 @@
 Port buffers, grid and pin access after the first sign-off
 ==========================================================
 
+This record is superseded. The layout of commit f09602a that it built was replaced by the layout of
+``runs/2026-12-24-closure.rst``, with the clock-path transition limit. The fixes that it describes
+still stand.
+
 The first whole sign-off left five misses in the layout: two ports without a buffer, the VDD drop,
 two DRC rules and one router marker. Each was traced to its shapes or cells in the routed layout,
 fixed in the flow scripts, and judged by a fresh ``make final`` and a sign-off run of the four

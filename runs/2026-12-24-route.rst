@@ -1,6 +1,10 @@
 Routing: macro pin edges and the hold cells
 ===========================================
 
+This record is superseded. Its layouts (up to 51,064 cells, one router marker) were replaced by the
+layout of ``runs/2026-12-24-fixes.rst`` and then by that of ``runs/2026-12-24-closure.rst``. The
+changes that it decided still stand.
+
 The routing stage routes globally on M1 to M7 and stops there on any overflow, repairs setup
 and hold on the global routes, fills the rows, routes in detail and counts the markers of the
 router's own checker. Global routing never overflowed in the runs that reached detailed routing

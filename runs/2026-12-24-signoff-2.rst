@@ -1,6 +1,9 @@
 Second whole sign-off run
 =========================
 
+This record is superseded by ``runs/2026-12-24-release.rst``, whose layout has the clock-path
+transition limit. The layout of commit f09602a that it signed off fails that limit.
+
 After the fixes of ``runs/2026-12-24-fixes.rst`` (port buffers, a denser M7 and wider M8/M9 grid,
 a grid per macro type, signals from M2), the whole sign-off ran again on the layout that
 ``make final`` builds from commit f09602a, with the same feed points and limits. It took 30

@@ -1,6 +1,9 @@
 First whole sign-off run
 ========================
 
+This record is superseded by ``runs/2026-12-24-signoff-2.rst`` and then by
+``runs/2026-12-24-release.rst``.
+
 The whole sign-off (``signoff run signoff/bega_bse.toml -j 8``) ran once on the routed layout
 that ``make final`` builds from commit 88b6d04, in both modes and at the slow, typical and fast
 corners. It took 31 minutes. The verdict is SIGNOFF FAIL, with 24 checks passed and five failed:

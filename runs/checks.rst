@@ -1,6 +1,10 @@
 Scan, reset and cell checks
 ===========================
 
+The figures of this record are superseded by the runs of the same checks inside ``make signoff``, in
+``runs/2026-12-24-release.rst``. The description of each check and of its failing inputs still
+stands.
+
 Three checks of the project's own cover what the sign-off command does not measure: a shift
 simulation through every scan chain of the layout netlist, a four-state simulation in which no
 control output may be unknown after reset, and a report of the cell count, the SLVT share and the

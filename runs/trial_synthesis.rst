@@ -1,6 +1,10 @@
 Trial synthesis
 ===============
 
+This record is superseded. Its counts come from the RTL before freeze; the frozen netlist (commit
+7279709, 43,541 cells) is given in *Bega-BSE specification*, section Floorplan, and the latest
+layout in ``runs/2026-12-24-closure.rst``. The choice of ``COLUMNS`` = 2 still stands.
+
 The whole RTL was synthesized at the slow corner (SS, 0.63 V, 100 C) against the functional
 constraints, once at ``COLUMNS`` = 2 and once at ``COLUMNS`` = 1, to count cells and to choose the
 number of beam columns. LVT is the base flavour and SLVT was allowed. Every register of the source
