@@ -6,7 +6,8 @@ The plan of Bega-BSE, which *Bega-BSE specification* now states, was reviewed
 before design work from the requirements and the plan alone. The review looked
 for faults in normal operation, at limits, on errors and mode changes, and
 against the budgets. A second reading of the revised plan added three cases,
-RC-1 to RC-3. Each row gives the failing case, its severity, the change made to
+RC-1 to RC-3. A review of the layout of commit f09602a and its records
+added R2-1 to R2-5, which concern the flow and the records. Each row gives the failing case, its severity, the change made to
 the specification and the test or run that covers it. The specification
 contains every fix.
 
@@ -160,4 +161,52 @@ its runs or its run record have been seen to pass.
      - The bound is at most 2^31, and the power is carried as 32-bit unsigned
        into the accumulate unit.
      - ``test=fullscale``
+     - passes
+   * - R2-1
+     - ``make signoff`` had never run as one target, and most rows of
+       ``runs/runs.csv`` named no commit.
+     - medium
+     - ``make signoff`` runs from a clean checkout and ends with a line for
+       each part. Every row of ``runs/runs.csv`` names the commit of the
+       scripts that made it, and earlier rows the commit that they preceded.
+     - ``make signoff`` from a clean clone, recorded in
+       ``runs/2026-12-24-release.rst``
+     - passes
+   * - R2-2
+     - The ECO script called ``repair_timing`` with an option that stock
+       OpenROAD does not have, and other layout scripts did the same.
+     - medium
+     - Every command and option of the flow, the clock script and the views
+       was read against OpenROAD's help and run in stock OpenROAD on a small
+       design. The tool's own options and steps come from a hooks file in
+       ``tools/``.
+     - ``make final`` with the hooks gives the same layout, recorded in
+       ``runs/2026-12-24-closure.rst``
+     - passes
+   * - R2-3
+     - The constraints set no clock transition target. The slowest edge of
+       the tree was 73.7 ps at the slow corner in an earlier layout and
+       68.3 ps in that of f09602a.
+     - medium
+     - A clock-path limit of 68 ps at the slow corner is derived from the
+       sign-off's 60 ps at the typical corner (specification, Clock
+       transition) and set in both SDCs. The clock script reads every pin of
+       the tree at three corners in both modes.
+     - ``make clock_report`` in ``make signoff``; the layout of f09602a fails
+       it
+     - passes
+   * - R2-4
+     - No run record gave the worst paths of the signed-off layout.
+     - low
+     - The five worst setup paths at SS in ``func`` and the worst hold paths
+       at FF in ``func`` and ``shift`` are quoted from the sign-off's timing,
+       with what limits each one.
+     - ``runs/2026-12-24-closure.rst``
+     - passes
+   * - R2-5
+     - Run records quoted layouts that later runs had replaced.
+     - low
+     - A superseded record says so in its first paragraph and names the
+       record that replaced it. The README quotes only the latest run.
+     - ``runs/`` and ``README.rst``
      - passes

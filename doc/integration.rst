@@ -1,90 +1,75 @@
-=============================
+==========================
 Bega-BSE integration notes
-=============================
+==========================
 
 Bega-BSE is delivered as one hard macro, ``bega_bse``, for the massive-MIMO
 radio unit chip, which places two instances, one for each polarization. This
-note gives what you need to place, clock, feed and test the macro at the chip
-level. The ports and the stream protocols are in *Bega-BSE interface*, and
-the timing plan in *Bega-BSE specification*, section Timing plan.
+note gives what you need to place, clock, feed, time and test the macro at the
+chip level. The ports and the stream protocols are in *Bega-BSE interface*, and
+the timing plan in *Bega-BSE specification*, section Timing plan. Every figure
+below comes from the layout that ``make final`` builds at the release commit
+and from the runs that ``runs/2026-12-24-release.rst`` records.
+
+Views
+=====
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+database. The abstract and the two timing models are also committed in
+``views/``, and the sign-off compares them with each rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``bega_bse.lef`` (also ``views/``)
+     - Abstract: outline, pins and blockages
+   * - ``bega_bse_ss.lib``, ``bega_bse_ff.lib`` (also ``views/``)
+     - Timing models at SS (0.63 V, 100 C) and FF, func mode
+   * - ``bega_bse.v``
+     - Routed netlist without taps and fillers
+   * - ``bega_bse.func.sdc``, ``bega_bse.shift.sdc``
+     - Constraints of each mode, as applied to the final layout
+   * - ``bega_bse.spef``
+     - Parasitics of the router's extraction
+   * - ``bega_bse.gds``
+     - Layout, with the macros as empty cells
 
 Placement
 =========
 
-The macro is a rectangle about 139 by 193 um, with its long edges on the west
-and east. Abut the sample extraction block on the west edge, where the
-``s_axis_*`` pins and ``rst_n`` lie between the two codebook macros. The report
-pins (``m_axis_*``) lie in the middle of the east edge, between the two stacks
-of filtered-power macros. ``clk`` is at the middle of the north edge and the
-scan pins are spread along the south edge.
+The macro is 138.834 by 192.78 um, with its long edges on the west and east.
+The LEF is the reference for every pin position. Abut the sample extraction
+block on the west edge, where the ``s_axis_*`` pins and ``rst_n`` lie between
+the two codebook macros. The report pins (``m_axis_*``) lie in the middle of
+the east edge, between the two pairs of filtered-power macros. ``clk`` is at
+the middle of the north edge and the scan pins are spread along the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``s_axis_*``, ``rst_n``
+     - M4
+   * - East
+     - ``m_axis_*``
+     - M4
+   * - North
+     - ``clk``
+     - M5
+   * - South
+     - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
+     - M5
 
 Signals use M2 to M7 inside the macro, and M1 only within the cells. M8 and
-M9 carry its power grid, so route chip signals over the macro on the layers
-above M9 only.
-
-Clock
-=====
-
-``clk`` is the only functional clock. The macro's tree reaches every register
-and all eight macro clock pins from the north pin, so the chip sees one
-insertion delay to balance against the neighbours that share the clock without
-synchronizers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - Routed layout
-   * - Insertion delay, slow corner
-     - 350 ps
-     - 252 ps
-   * - Insertion delay, typical corner
-     -
-     - 187 ps
-   * - Insertion delay, fast corner
-     -
-     - 150 ps
-   * - Skew over all registers
-     - 80 ps
-     - 35 ps
-
-The figures come from the sign-off run recorded in
-``runs/2026-12-24-signoff-2.rst``. Over every register and the eight macro
-clock pins, the project's clock script reads 280 ps of insertion and 39 ps of
-skew at the slow corner.
-
-The block is one level with no hardened block inside it, so its sign-off
-timing is already flat: every path, the macros' included, is timed on the
-extracted layout in one session per mode and corner.
-
-Port timing
-===========
-
-The port budgets count from the mean clock arrival at the port registers, and
-each data port has its own register beside its pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget inside the macro
-     - What the chip must give
-   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
-     - 650 ps from the pin to the register
-     - data valid 350 ps after the clock edge at most
-   * - ``s_axis_tready``
-     - out 350 ps before the next edge
-     - 650 ps to the extraction block's register
-   * - ``m_axis_tvalid``, ``m_axis_tdata``
-     - out 500 ps before the next edge
-     - 500 ps across the die to the beam-management processor
-   * - ``m_axis_tready``
-     - 500 ps from the pin
-     - ready valid 500 ps after the edge at most
-   * - ``rst_n``
-     - 500 ps from the pin, and 150 ps from ``rst_n`` to ``s_axis_tready``
-     - a synchronous reset, low for at least 4 clock edges
+M9 carry its power grid, and the abstract blocks M1 to M9 over the whole
+macro, so route chip signals over the macro on the layers above M9 only.
 
 Power
 =====
@@ -111,36 +96,120 @@ corner.
      - 24, 72, 120, 168
 
 With these feed points the macro's own static drop at the workload's power is
-8.3 mV (1.18% of 0.7 V) on VDD and 7.5 mV (1.07%) on VSS, so the chip's grid
-must bring its own drop to those points within the rest of the 2% limit, about
-5.7 mV on VDD. Feeding the macro at more points, or at every strap, lowers its
-own drop.
-
-The macro powers in the analysis are 2.0 mW for each codebook macro, 0.6 mW for
+8.96 mV (1.28% of 0.7 V) on VDD and 7.52 mV (1.07%) on VSS, so the chip's grid
+must bring its own drop to those points within the rest of the 2% limit.
+Feeding the macro at more points, or at every strap, lowers its own drop. The
+macro powers in the analysis are 2.0 mW for each codebook macro, 0.6 mW for
 the occasion-sum register file and 0.3 mW for each filtered-power macro.
+
+Clock
+=====
+
+``clk`` is the only functional clock. The macro's tree reaches every register
+and all eight macro clock pins from the north pin, so the chip sees one
+insertion delay to balance against the neighbours that share the clock without
+synchronizers. Every edge of the tree is within 68 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Macro clock pins
+     - Skew
+   * - SS
+     - 241.1 to 276.4 ps
+     - 250.5 to 272.9 ps
+     - 35.3 ps
+   * - TT
+     - 178.9 to 204.5 ps
+     - 186.2 to 202.5 ps
+     - 25.6 ps
+   * - FF
+     - 144.0 to 164.6 ps
+     - 149.7 to 163.6 ps
+     - 20.7 ps
+
+The ranges come from the project's clock script on the final layout. The
+Liberty models give the same tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``. Balance your tree to the middle of the
+range at the corner that you close on. The limit at the slow corner is 350 ps
+of insertion and 80 ps of skew.
+
+Port timing
+===========
+
+The port budgets count from the mean clock arrival at the port registers, and
+each data port has its own register beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the macro
+     - What the chip must give
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
+     - 650 ps from the pin to the register
+     - data valid 350 ps after the clock edge at most
+   * - ``s_axis_tready``
+     - out 350 ps before the next edge
+     - 650 ps to the extraction block's register
+   * - ``m_axis_tvalid``, ``m_axis_tdata``
+     - out 500 ps before the next edge
+     - 500 ps across the die to the beam-management processor
+   * - ``m_axis_tready``
+     - 500 ps from the pin
+     - ready valid 500 ps after the edge at most
+   * - ``rst_n``
+     - 500 ps from the pin
+     - low for at least 4 clock edges (see Reset)
+
+The Liberty models do not hold the budgets themselves. They give what the
+macro needs at each pin, against ``clk`` at the macro's pin and with its own
+tree inside: a setup and a hold constraint for each input, and a clock to
+output delay for each output, as tables over the input slew and the load. Your
+timing of the paths to and from the macro then shows whether the chip keeps
+to the budgets. At SS, for example, ``s_axis_tready`` is out about 400 ps and
+``m_axis_tdata`` about 440 ps after the edge at ``clk``, both with the macro's
+tree. The models cover the func mode only, leave out the 5% derates, which the
+chip applies itself, and were written from constraints without the driving
+cell of the clock port, so no arc counts a driver twice. Time them with
+propagated clocks. ``scan_en`` has no arc in them, because the func mode holds
+it low.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, and it must be low for at least 4
+consecutive rising edges of ``clk``. It is registered three times inside the
+macro, so the control state clears at the fourth edge after ``rst_n`` is first
+sampled low, and leaves reset at the third edge after it is first sampled
+high. ``s_axis_tready`` goes low as soon as ``rst_n`` falls. A reset discards
+every vector and report in flight and returns each user to its reset values
+with its history cleared. The codebook macros keep their contents, and a
+codebook write whose last beat was taken before ``rst_n`` fell always
+completes. After power-up the codebook is undefined until you write it.
+*Bega-BSE specification*, section Reset, gives the cycle-by-cycle behaviour.
 
 Test
 ====
 
-Every flop is a scan flop in one of 16 chains of 741 or 742 flops, from
-``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has only an inverted
-output, so each chain inverts at every flop. ``scan_en`` is not registered: it
-reaches every scan flop and, as test enable, every clock gate through a buffer
-tree. Shift at up to 100 MHz with ``scan_en`` high. The macros are not in the
-chains. The chain order is written by the layout flow to
-``build/layout/3_place.chains``.
+Every flop is a scan flop in one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Four chains hold 741 flops and twelve hold 742, 11,868 flops
+in all. The kit's scan flop has only an inverted output, so each chain inverts
+at every flop. ``scan_en`` is not registered: it reaches every scan flop and,
+as test enable, every clock gate through a buffer tree. Shift at up to
+100 MHz with ``scan_en`` high, and capture with ``scan_en`` low at the
+functional clock. The macros are not in the chains. The layout flow writes the
+order of each chain to ``build/layout/3_place.chains``. Connect the 16 inputs
+and outputs to your test controller as 16 chains, or join them in series in
+the order of their index.
 
-Views
-=====
+Figures that are estimates
+==========================
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-database: the GDS, the abstract (``bega_bse.lef``), Liberty timing models at
-the slow and fast corners (``bega_bse_ss.lib``, ``bega_bse_ff.lib``), the
-routed netlist, the SPEF and the SDC as applied. Each Liberty model is written
-in a session with its corner alone, from constraints without the driving cell
-of the clock port.
-
-Time the Liberty models with propagated clocks, because they hold the macro's
-own clock tree delay. They leave out the 5% derates, which the chip applies
-itself, and cover the functional mode only. The abstract has no antenna
-figures, and it blocks M1 to M9 over the whole macro.
+The seven macros have typical-only timing views. The paths that start or end
+at a macro pin are timed with that view at every corner and derated by 10%,
+twice the figure of the cells, so they are estimates, and so are the macros'
+clock pins in the ranges above. The macro powers are the figures that the
+limits state, not a characterisation, so the IR drop is an estimate too.
