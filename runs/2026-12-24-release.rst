@@ -1,8 +1,8 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-Release 1.0 is commit 8df093f. It was cloned into an empty folder outside the working
-checkout, with no build folder, and run with an empty ``HOME``:
+Release 1.0 is commit 8df093f. It was cloned into an empty folder beside the locked copy of the
+limits, with no build folder, and run with an empty ``HOME``:
 
 .. code-block:: text
 
@@ -11,29 +11,28 @@ checkout, with no build folder, and run with an empty ``HOME``:
 
 ``make signoff`` rebuilt synthesis, the layout from the floorplan to the GDS and the hand-off
 views, then ran ``signoff run signoff/bega_bse.toml --release -j 8`` and the project's own checks.
-It took 30 minutes 59 seconds of wall time on 8 jobs: about 4 minutes for synthesis, layout and
+It took 30 minutes 25 seconds of wall time on 8 jobs: about 3 minutes for synthesis, layout and
 views, and 27 minutes for the sign-off run and the own checks. The sign-off run's verdict was
 SIGNOFF PASS in release mode, with nothing pending:
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 461 s
-   PASS  clocks       10 of 10 items passed, 1237 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 463 s
+   PASS  clocks       10 of 10 items passed, 1013 s
    PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  ir           2 of 2 items passed, 1385 s
-   PASS  mutants      2 of 2 items passed, 1450 s
+   PASS  ir           2 of 2 items passed, 1318 s
+   PASS  mutants      2 of 2 items passed, 1423 s
    PASS  record       15 of 15 items passed, 0 s
    figures: bench_cycles_per_vector=8 synth_cells=43541 die_area_um2=26764 core_area_um2=25351
      cell_area_um2=8153.3 wire_length_um=3.0194e+05 power_mw=45.2 period_ns=1 setup_slack_ns=0.025675
      hold_slack_ns=0.008596 timed_endpoints=49778 exceptions=2 excepted_endpoints=0
-   SIGNOFF PASS bega_bse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS bega_bse: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The clean folder had no locked copy of the limits beside it, so the lock check had nothing to
-compare there. It was run separately on a clone of 8df093f placed beside the locked copy
-(``signoff run signoff/bega_bse.toml --only lock``), and passed with 2 of 2 items. The
-``--record`` run at 70f8b77 in the working checkout also passed it. The other checks that were
-not applicable are the same as before: nothing is frozen, the kit has no antenna rules, no macro
-is a hardened block, and no fault is listed.
+The checks that were not applicable are the same as before: nothing is frozen, the kit has no
+antenna rules, no macro is a hardened block, and no fault is listed. An earlier clean run of the
+same commit, in a folder with no locked copy beside it, took 30 minutes 59 seconds and gave the
+same verdict and figures, with the lock check not applicable there.
 
 The own checks ended the run with this summary:
 
@@ -45,7 +44,7 @@ The own checks ended the run with this summary:
    PASS utilization: 57.0%, at most the placement density 64%
    Clock: every tree pin within the clock-path slew limit of 68 ps
    Fixed paths: PASS
-   Sign-off summary, 1620 s after the views:
+   Sign-off summary, 1604 s after the views:
      PASS sign-off run
      PASS scan shift
      PASS four-state reset

@@ -24,4 +24,5 @@ closure_clock_limit,2026-12-24,74f174a,final,0.0,0.0,1.6,0,0,14439,51810,"clock-
 closure_judge,2026-12-24,74f174a,signoff,0.0,0.0,8.6,0,,14439,51810,"--only slack,electrical,clocks,goals -j 6: slack, electrical and clocks pass, goals not judged without their checks; setup +25.7 ps SS; 9 min 16 s"
 closure_hooks,2026-12-24,37403eb,final,0.0,0.0,1.6,0,0,14439,51810,"tool options behind tools/layout_hooks.tcl; same floorplan, placement, tree, routing and SPEF as closure_clock_limit"
 signoff_record_4,2026-12-24,70f8b77,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 passed; own scripts pass; IR VDD 1.28%; power 45.2 mW; 27 min 28 s; runs/signoff.csv written"
-release_1_0,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty HOME: SIGNOFF PASS, 29 passed, lock compared apart; own scripts pass; layout and views equal to signoff_record_4; 30 min 59 s"
+release_1_0,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty HOME: SIGNOFF PASS, 29 passed, lock not applicable in that folder; own scripts pass; layout and views equal to signoff_record_4; 30 min 59 s"
+release_1_0_lock,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits, empty HOME: SIGNOFF PASS, 30 passed, lock included; own scripts pass; same figures as release_1_0; 30 min 25 s"
