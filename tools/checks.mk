@@ -67,22 +67,31 @@ scan-sim:
 	$(call simulate,$(CHECKS_DIR)/scan/sim.log,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,SCAN, \
 	  -nospecify +chains=$(CHECKS_DIR)/scan/netlist.chains +seed=$(SCAN_SEED) $(SCAN_SIM_OPTIONS))
 
-# Run the RTL and the synthesized netlist from an unknown state through reset and traffic
+# Run the RTL and each netlist from an unknown state through reset and traffic
+# XPROP_NETLISTS names the netlists, the synthesized one by default; a routed one runs with scan_en held low.
+XPROP_NETLISTS ?= $(XPROP_NETLIST)
+XPROP_BENCH ?= tb/xprop_tb.sv
+
 xprop-sim:
-	@mkdir -p $(CHECKS_DIR)/xprop/rtl $(CHECKS_DIR)/xprop/netlist
+	@mkdir -p $(CHECKS_DIR)/xprop/rtl
 	@test -n "$(XPROP_RTL_SOURCES)" || { echo "XPROP FAIL: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	@test -f "$(XPROP_NETLIST)" || { echo "XPROP FAIL: missing $(XPROP_NETLIST)"; exit 1; }
+	@for netlist in $(XPROP_NETLISTS); do \
+	  test -f "$$netlist" || { echo "XPROP FAIL: missing $$netlist"; exit 1; }; \
+	done
 	@failed=0; \
 	echo "xprop-sim: RTL of $(DESIGN_JSON)"; \
 	printf '%s\n' $(addprefix +incdir+,$(XPROP_RTL_INCLUDES)) $(XPROP_RTL_SOURCES) $(CLOCK_GATE_MODEL) \
-	  $(MACRO_MODELS) tb/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl/files.f; \
+	  $(MACRO_MODELS) $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl/files.f; \
 	{ $(call simulate,$(CHECKS_DIR)/xprop/rtl/sim.log,$(CHECKS_DIR)/xprop/rtl/files.f,xprop_tb,XPROP, \
 	  +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
-	$(call copy_netlist,$(XPROP_NETLIST),$(CHECKS_DIR)/xprop/netlist,xprop-sim); \
-	printf '%s\n' $(CHECKS_DIR)/xprop/netlist/cells.v $(MACRO_MODELS) $(CHECKS_DIR)/xprop/netlist/netlist.v \
-	  tb/xprop_tb.sv > $(CHECKS_DIR)/xprop/netlist/files.f; \
-	{ $(call simulate,$(CHECKS_DIR)/xprop/netlist/sim.log,$(CHECKS_DIR)/xprop/netlist/files.f,xprop_tb,XPROP, \
-	  -nospecify +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
-	if [ $$failed -eq 0 ]; then echo "xprop-sim: PASS on the RTL and $(XPROP_NETLIST)"; \
+	index=0; \
+	for netlist in $(XPROP_NETLISTS); do \
+	  index=$$((index + 1)); folder=$(CHECKS_DIR)/xprop/netlist_$$index; mkdir -p $$folder; \
+	  $(call copy_netlist,$$netlist,$$folder,xprop-sim); \
+	  printf '%s\n' $$folder/cells.v $(MACRO_MODELS) $$folder/netlist.v $(XPROP_BENCH) > $$folder/files.f; \
+	  { $(call simulate,$$folder/sim.log,$$folder/files.f,xprop_tb,XPROP, \
+	    -nospecify +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "xprop-sim: PASS on the RTL and $(XPROP_NETLISTS)"; \
 	else echo "xprop-sim: FAIL"; fi; \
 	exit $$failed
