@@ -7,8 +7,10 @@ before design work from the requirements and the plan alone. The review looked
 for faults in normal operation, at limits, on errors and mode changes, and
 against the budgets. A second reading of the revised plan added three cases,
 RC-1 to RC-3. A review of the layout of commit f09602a and its records
-added R2-1 to R2-5, which concern the flow and the records. Each row gives the failing case, its severity, the change made to
-the specification and the test or run that covers it. The specification
+added R2-1 to R2-5, which concern the flow and the records. A review of release
+1.0 (commit 8df093f) added R3-1 to R3-3, which release 1.1 closes by a functional
+ECO. Each row gives the failing case, its severity, the change made to the
+specification and the test or run that covers it. The specification
 contains every fix.
 
 Bench runs are named by their ``test`` argument. The testbench has eleven runs,
@@ -209,4 +211,42 @@ its runs or its run record have been seen to pass.
      - A superseded record says so in its first paragraph and names the
        record that replaced it. The README quotes only the latest run.
      - ``runs/`` and ``README.rst``
+     - passes
+   * - R3-1
+     - A report waits in the output register when ``rst_n`` falls at edge r.
+       ``m_axis_tvalid`` stays high after edges r to r + 2, and a consumer
+       that is ready takes a report at edge r + 1, during reset, which the
+       AMBA AXI4-Stream Protocol Specification (section on reset) does not
+       allow.
+     - medium
+     - Release 1.1 clears the ``m_axis_tvalid`` register from ``rst_n`` at
+       every edge of the reset (*Bega-BSE specification*, section Reset;
+       *Bega-BSE interface*, section Reports during reset). The change is an
+       ECO on the layout of release 1.0.
+     - The patched bench checks, in every run, that ``m_axis_tvalid`` is low
+       at every edge after r while ``rst_n`` is low. test=reset_beats and
+       test=reset_random hold ``m_axis_tready`` low before some resets and
+       fail if no reset meets a waiting report or a ready consumer. The check
+       fails on the 1.0 RTL (``runs/2026-12-24-eco.rst``).
+     - passes
+   * - R3-2
+     - ``scan_en`` is held by case analysis in both modes, so its tree to
+       about 12,000 scan-mux select pins and every clock-gate test pin is
+       never timed.
+     - medium
+     - The shift constraints of release 1.1 leave ``scan_en`` free, so its
+       paths are timed from its port budget against the shift clock. The 1.0
+       constraints stay as they are, and the gap stays open for 1.0.
+     - The 1.1 sign-off run in shift mode, with the worst ``scan_en`` path
+       quoted in ``runs/2026-12-24-eco.rst``.
+     - passes
+   * - R3-3
+     - The four-state reset check ran on the RTL and the synthesized netlist
+       only, so a reset value lost in layout or in an ECO would not show.
+     - low
+     - ``make signoff`` runs the four-state check on the routed netlist as
+       well, for both releases.
+     - ``make xprop-sim`` with ``XPROP_NETLISTS``; it fails on a routed 1.1
+       netlist whose valid register lost its reset
+       (``runs/2026-12-24-eco.rst``).
      - passes

@@ -6,16 +6,48 @@ Bega-BSE is delivered as one hard macro, ``bega_bse``, for the massive-MIMO
 radio unit chip, which places two instances, one for each polarization. This
 note gives what you need to place, clock, feed, time and test the macro at the
 chip level. The ports and the stream protocols are in *Bega-BSE interface*, and
-the timing plan in *Bega-BSE specification*, section Timing plan. Every figure
-below comes from the layout that ``make final`` builds at the release commit
-and from the runs that ``runs/2026-12-24-release.rst`` records.
+the timing plan in *Bega-BSE specification*, section Timing plan. The figures
+below are those of release 1.0, from the layout that ``make final`` builds and
+the runs that ``runs/2026-12-24-release.rst`` records, unless a figure is marked
+as release 1.1.
+
+Changes in release 1.1
+======================
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0, so
+outline, pins, pin order, placement, clock tree and power grid are those of
+release 1.0. ``make eco-layout eco-views`` builds it into ``build/eco``, and
+``runs/2026-12-24-eco.rst`` records its sign-off.
+
+- ``m_axis_tvalid`` is low after every edge at which ``rst_n`` is sampled low
+  (*Bega-BSE interface*, section Reports during reset). In release 1.0 it
+  could stay high for three cycles after the first such edge. A report can
+  still be taken at the first edge of the reset. Nothing else changes at the
+  ports.
+- Inside the macro, ``rst_n`` now also reaches the report unit, through one
+  isolation buffer beside its port buffer, so the port's existing paths keep
+  their timing. The Liberty models of release 1.1 carry the new setup and hold
+  arcs of ``rst_n``. Its port budget (500 ps) is unchanged.
+- The shift-mode constraints of release 1.1 no longer hold ``scan_en`` by
+  case analysis, so its tree to every scan flop and clock gate is timed from
+  its port budget at the shift clock. The chip's own shift constraints can do
+  the same.
+- Three cells are added (two gates and the isolation buffer) and two removed.
+  No cell of release 1.0 moved, and nine nets were routed again.
+
+Use the LEF in ``views/`` for both releases (it is the same file) and the
+Liberty models in ``views/`` for release 1.1. Those of release 1.0 are in
+``views/release-1.0/``.
 
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-database. The abstract and the two timing models are also committed in
-``views/``, and the sign-off compares them with each rebuild.
+``make views`` writes the hand-off views of release 1.0 into ``build/views``
+from the final database, and ``make eco-views`` those of release 1.1 into
+``build/eco/views``. The abstract and the two timing models are also committed,
+and each release's sign-off compares its own with each rebuild: ``views/`` holds
+the LEF of both releases and the Liberty models of release 1.1, and
+``views/release-1.0/`` the Liberty models of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +216,9 @@ Reset
 consecutive rising edges of ``clk``. It is registered three times inside the
 macro, so the control state clears at the fourth edge after ``rst_n`` is first
 sampled low, and leaves reset at the third edge after it is first sampled
-high. ``s_axis_tready`` goes low as soon as ``rst_n`` falls. A reset discards
+high. ``s_axis_tready`` goes low as soon as ``rst_n`` falls. In
+release 1.1 ``m_axis_tvalid`` goes low at the first edge at which ``rst_n`` is
+sampled low. A reset discards
 every vector and report in flight and returns each user to its reset values
 with its history cleared. The codebook macros keep their contents, and a
 codebook write whose last beat was taken before ``rst_n`` fell always

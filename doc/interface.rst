@@ -365,12 +365,17 @@ pointer 7 then makes the next occasion of user 5 measure group 7.
 Reports during reset
 --------------------
 
-Let r be the first edge at which ``rst_n`` is sampled low. ``m_axis_tvalid`` may
-stay high for the three cycles after edge r, and a report can still be taken at
-edges r + 1 to r + 3. Such a report is a complete report of an occasion that
-ended before the reset, and whether the consumer takes it is free. After edge
-r + 3, ``m_axis_tvalid`` is low until a new report. Reports that were not taken
-are discarded.
+Let r be the first edge at which ``rst_n`` is sampled low. ``m_axis_tvalid`` is
+low after edge r and after every later edge at which ``rst_n`` is sampled low,
+and it stays low until the first new report after the reset. No report is
+transferred at edges r + 1 onward while ``rst_n`` is low. A report that is
+offered before edge r can still be taken at edge r itself, because
+``m_axis_tvalid`` is high in the cycle before it. Such a report is a complete
+report of an occasion that ended before the reset, and whether the consumer
+takes it is free. Reports that were not taken by edge r are discarded.
+
+Release 1.0 behaved differently: ``m_axis_tvalid`` could stay high for the three
+cycles after edge r, and a report could be taken at edges r + 1 to r + 3.
 
 First access after reset
 ------------------------

@@ -556,14 +556,14 @@ and the FIFO) is reset from ``reset_local``. Datapath registers have no reset.
    * - before r
      - ``s_axis_tready`` is low as soon as ``rst_n`` falls, through the AND.
    * - r
-     - ``reset_port`` is set.
+     - ``reset_port`` is set. The report unit's ``m_axis_tvalid`` register
+       is cleared from ``rst_n`` directly (release 1.1).
    * - r + 1
      - All ``reset_<unit>`` registers are set.
    * - r + 2
      - All ``reset_local`` registers are set.
    * - r + 3
-     - Control state is cleared. The ready register and ``m_axis_tvalid`` are
-       low from here on.
+     - Control state is cleared. The ready register is low from here on.
 
 The minimum reset is ``rst_n`` low for 4 consecutive edges (r to r + 3). Three
 register levels (port register, per-unit register, unit copy) and the edge at
@@ -572,6 +572,19 @@ which the control state loads the reset make the four. With a shorter pulse,
 would take beats that its reset then clears. After ``rst_n`` is first
 sampled high at edge h, the control state of all units leaves reset at edge
 h + 3, and the ready register is set at the same edge.
+
+In release 1.0 the ``m_axis_tvalid`` register was cleared with the rest of the
+control state at edge r + 3, so a report could be offered and taken at edges
+r + 1 to r + 3. The AMBA AXI4-Stream Protocol Specification (section on reset)
+requires a transmitter to drive TVALID low during reset, and a protocol
+checker on the chip flags those cycles. Release 1.1 therefore clears the
+``m_axis_tvalid`` register at every edge at which ``rst_n`` is sampled low, by
+one more term in its next state. The register still drives the port, because
+the port budgets of ``rst_n`` (500 ps) and ``m_axis_tvalid`` (500 ps) leave no
+room for a path from the input to the output. The reset distribution, the
+minimum reset length and every other register are unchanged. A report that is
+not taken by edge r is discarded with the rest of the FIFO at edge r + 3, as in
+release 1.0.
 
 A reset discards all vectors and reports in flight and returns each user to
 the reset values of the per-user table, with its history cleared. The macros
