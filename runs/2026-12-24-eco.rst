@@ -15,8 +15,35 @@ passed, not applicable antenna, levels, faults and record). That tree differed
 from the commit only in which unchanged sources ``build/eco/design.json``
 names by their path in the checkout rather than in the patched copy; the
 synthesized netlist and the ECO's layout were byte for byte the same after the
-change. The release run of 1.1 from a clean checkout, which ``make signoff``
-would give, was not run in this session.
+change.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at commit a4aa925 from a clean
+clone beside the locked limits, with an empty build folder and an empty
+``HOME``, in 55 min 35 s. It rebuilt both releases from synthesis to GDS and
+views, and ran both sign-off runs and the own scripts::
+
+    SIGNOFF PASS bega_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bega_bse_eco: 31 passed; not applicable: antenna, levels, faults
+    Sign-off summary, 3045 s after the views:
+      PASS 1.0 sign-off run
+      PASS 1.0 scan shift
+      PASS 1.0 four-state reset
+      PASS 1.0 cell report
+      PASS 1.0 clock report
+      PASS 1.0 fixed paths
+      PASS 1.1 sign-off run
+      PASS 1.1 scan shift
+      PASS 1.1 four-state reset
+      PASS 1.1 cell report
+      PASS 1.1 clock report
+      PASS 1.1 fixed paths
+
+In both runs lock, rebuilt and record passed (record 15 of 15 against
+``runs/signoff.csv``), and in the ECO's run frozen (7 of 7) and goals (7 of 7).
+The figures equal those of the ``--record`` run below.
 
 How the ECO is built
 ====================
@@ -187,12 +214,12 @@ Run one by one on the ECO's layout in this session: scan shift (16 chains of
 routed netlists), cell report (57.0% utilization, 6 of 6 passed) and the clock
 report (every tree pin within 68 ps in both modes at SS, TT and FF), and the
 fixed-path check on the sign-off's SS parasitics (PASS; codebook group +551.6 ps
-over 524 endpoints, as in 1.0). ``make signoff`` was not run as one target.
+over 524 endpoints, as in 1.0). The release run above ran them all again as
+parts of ``make signoff``.
 
 Open
 ====
 
-- The release run of 1.1 from a clean checkout with ``--release`` was not run.
 - The unpatched 1.0 bench passes on the 1.1 RTL, so only the patched bench tells
   the releases apart.
 - The ECO's mutants ran on the patched bench: 29 of 30 and 19 of 20 caught,

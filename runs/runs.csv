@@ -27,3 +27,4 @@ signoff_record_4,2026-12-24,70f8b77,signoff,0.0,0.0,8.6,0,0,14439,51810,"make si
 release_1_0,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty HOME: SIGNOFF PASS, 29 passed, lock not applicable in that folder; own scripts pass; layout and views equal to signoff_record_4; 30 min 59 s"
 release_1_0_lock,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits, empty HOME: SIGNOFF PASS, 30 passed, lock included; own scripts pass; same figures as release_1_0; 30 min 25 s"
 eco_1_1,2026-12-24,fc47fee,signoff,0.0,0.0,8.6,0,0,14439,51811,"signoff run signoff/bega_bse_eco.toml --record on the ECO layout: SIGNOFF PASS, 30 passed; frozen: 3 cells added, 2 removed, 0 moved, 9 nets rerouted; worst scan_en shift slack +7486 ps setup (SS), +52.3 ps hold (FF); 25 min 44 s"
+release_1_1,2026-12-24,a4aa925,signoff,0.0,0.0,8.6,0,0,14439,51811,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits, empty HOME: SIGNOFF PASS for bega_bse (30 passed) and bega_bse_eco (31 passed, frozen and goals met); 12 own-script parts pass; 55 min 35 s"
