@@ -2,8 +2,7 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout \
-  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
-  eco-clock-report FORCE
+  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths FORCE
 
 SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
@@ -24,7 +23,7 @@ endif
 include tools/layout.mk
 
 LAYOUT_COMMON := flow/config.tcl flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_TOOL_INPUTS)
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl views/bega_bse.lef $(LAYOUT_COMMON)
 PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON)
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON)
@@ -108,12 +107,12 @@ clock_report:
 	$(call run_clock_report,$(CLOCK_STAGE))
 
 # Continuous integration
-# The function checks, the flow through placement with its targets, the placed netlist's proof, the early sign-off
-# and the function checks of the ECO of release 1.1.
+# The function checks, the flow through placement with its targets, the placed netlist's proof and the early
+# sign-off.
 SIGNOFF_CONFIG := signoff/bega_bse.toml
 CI_JOBS ?= 8
 
-ci: model-test signoff-function place check_floorplan equiv-place signoff-early eco-signoff-function
+ci: model-test signoff-function place check_floorplan equiv-place signoff-early
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -130,109 +129,6 @@ include tools/checks.mk
 # Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in build/views
 include tools/views.mk
 
-# Functional ECO of release 1.1 on the released layout
-# The patches in eco/ apply to a copy of the sources under build/eco/src, so that the released RTL, bench and
-# constraints stay as they are and make still rebuilds the released layout.
-ECO_DIR := build/eco
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_CONFIG := signoff/bega_bse_eco.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-include tools/eco.mk
-
-.PHONY: eco-sources eco-layout eco-views eco-signoff-function eco-signoff
-
-$(ECO_DIR)/sources.inputs: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) design.json flow/scripts/eco_design.py $$(find rtl tb flow/constraints -type f | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== eco sources: inputs changed"; fi
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.inputs
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src/flow
-	cp -r rtl tb $(ECO_DIR)/src/
-	cp -r flow/constraints $(ECO_DIR)/src/flow/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/src < $$patch || exit 1; \
-	done
-	$(PYTHON) flow/scripts/eco_design.py --design design.json --tree $(ECO_DIR)/src --out $@
-
-eco-sources: $(ECO_DIR)/design.json
-
-# Synthesize the patched RTL whenever make looks at it; the synthesis stamp decides whether it runs
-# The inner make names the ECO's netlist as its own SYNTH_NETLIST, whose rule synthesis supplies.
-ifneq ($(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST))
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json FORCE
-	@$(MAKE) --no-print-directory eco-synth
-endif
-
-# Rerun an ECO stage only when the content of its inputs changes
-$(ECO_LAYOUT)/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_eco_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== eco $*: inputs changed"; fi
-
-ECO_COMMON := flow/config.tcl flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(ECO_TOOL_INPUTS)
-INPUTS_eco_eco_target = $(ECO_SYNTH_NETLIST) $(ECO_CHAINS) flow/eco_netlist.tcl $(ECO_COMMON)
-INPUTS_eco_5_eco = $(ECO_START) $(ECO_LAYOUT)/eco_target.v flow/functional_eco.tcl $(ECO_COMMON)
-INPUTS_eco_6_final = $(ECO_LAYOUT)/5_eco.odb flow/final.tcl $(ECO_COMMON)
-INPUTS_eco_6_final_gds = $(ECO_LAYOUT)/6_final.def flow/scripts/merge_gds.py
-
-$(ECO_LAYOUT)/eco_target.inputs: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.odb
-$(ECO_LAYOUT)/5_eco.inputs: $(ECO_LAYOUT)/eco_target.v $(LAYOUT_DIR)/6_final.odb
-$(ECO_LAYOUT)/6_final.inputs: $(ECO_LAYOUT)/5_eco.odb
-$(ECO_LAYOUT)/6_final_gds.inputs: $(ECO_LAYOUT)/6_final.def
-
-# Write the target netlist: the patched RTL's synthesis with the released scan chains
-$(ECO_LAYOUT)/eco_target.v: $(ECO_LAYOUT)/eco_target.inputs
-	$(call run_eco_layout,eco_target,flow/eco_netlist.tcl)
-
-# Bring the change into the released layout, then check it and extract it as the release was
-$(ECO_LAYOUT)/5_eco.odb $(ECO_LAYOUT)/5_eco.def $(ECO_LAYOUT)/5_eco.v &: $(ECO_LAYOUT)/5_eco.inputs
-	$(call run_eco_layout,5_eco,flow/functional_eco.tcl)
-
-$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef &: \
-  $(ECO_LAYOUT)/6_final.inputs
-	$(call run_eco_layout,6_final,flow/final.tcl)
-
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final_gds.inputs
-	$(call merge_gds,$(ECO_LAYOUT))
-
-eco-layout: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds
-
-# Hand-off views of release 1.1
-$(ECO_VIEWS)/views.inputs: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.spef FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.spef flow/views.tcl flow/setup.tcl flow/config.tcl \
-	  flow/scan.tcl $(FUNC_SDC) $(ECO_SHIFT_SDC) $(ECO_TOOL_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== eco views: inputs changed"; fi
-
-$(ECO_VIEWS)/bega_bse_ss.lib $(ECO_VIEWS)/bega_bse.lef $(ECO_VIEWS)/bega_bse.v &: $(ECO_VIEWS)/views.inputs
-	$(call run_eco_views,slow,slow,$(FUNC_SDC),func)
-
-$(ECO_VIEWS)/bega_bse_ff.lib: $(ECO_VIEWS)/views.inputs
-	$(call run_eco_views,fast,fast,$(FUNC_SDC),func,VIEWS_LIBERTY_ONLY=1)
-
-$(ECO_VIEWS)/bega_bse.func.sdc: $(ECO_VIEWS)/views.inputs
-	$(call run_eco_views,func_sdc,slow,$(FUNC_SDC),func,VIEWS_SDC_ONLY=1)
-
-$(ECO_VIEWS)/bega_bse.shift.sdc: $(ECO_VIEWS)/views.inputs
-	$(call run_eco_views,shift_sdc,slow,$(ECO_SHIFT_SDC),shift,VIEWS_SDC_ONLY=1)
-
-$(ECO_VIEWS)/bega_bse.gds: $(ECO_LAYOUT)/6_final.gds
-	cp $< $@
-
-$(ECO_VIEWS)/bega_bse.spef: $(ECO_LAYOUT)/6_final.spef
-	cp $< $@
-
-eco-views: $(addprefix $(ECO_VIEWS)/bega_bse,.lef _ss.lib _ff.lib .v .func.sdc .shift.sdc .gds .spef)
-	@ls -l $^
-
-# The ECO's function checks for continuous integration
-eco-signoff-function: $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/eco_function
-
 # Cell count, SLVT share and utilization of saved layouts
 CELL_REPORT_STAGES ?= 6_final
 CELL_REPORT_DIR ?= $(LAYOUT_DIR)
@@ -243,35 +139,20 @@ cell-report:
 	done; \
 	exit $$status
 
-# Clock insertion, skew and slew of the ECO's final layout
-eco-clock-report:
-	$(call run_eco_clock_report,6_final)
-
-# Sign-off: every level from a clean checkout to GDS, the whole sign-off runs and the project's own checks
-# The released design comes first, then its ECO. Each part runs even when an earlier one fails, and make fails
-# if any did. SIGNOFF_FLAGS=--release runs the release bars.
+# Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
+# Each part runs even when an earlier one fails, and make fails if any did. SIGNOFF_FLAGS=--release runs the
+# release bars.
 SIGNOFF_FLAGS ?=
-signoff: final views eco-layout eco-views
+signoff: final views
 	@status=0; summary=""; start=$$(date +%s); \
 	part() { name=$$1; shift; if "$$@"; then summary="$$summary|PASS $$name"; else status=1; summary="$$summary|FAIL $$name"; fi; }; \
-	part "1.0 sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out build/signoff/bega_bse; \
-	part "1.0 scan shift" $(MAKE) --no-print-directory scan-sim; \
-	part "1.0 four-state reset" $(MAKE) --no-print-directory xprop-sim \
+	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out build/signoff/bega_bse; \
+	part "scan shift" $(MAKE) --no-print-directory scan-sim; \
+	part "four-state reset" $(MAKE) --no-print-directory xprop-sim \
 	  XPROP_NETLISTS="$(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v"; \
-	part "1.0 cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final; \
-	part "1.0 clock report" $(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final; \
-	part "1.0 fixed paths" $(MAKE) --no-print-directory fixed-paths; \
-	part "1.1 sign-off run" signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out build/signoff/bega_bse_eco; \
-	part "1.1 scan shift" $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v \
-	  CHECKS_DIR=$(ECO_DIR)/checks; \
-	part "1.1 four-state reset" $(MAKE) --no-print-directory xprop-sim DESIGN_JSON=$(ECO_DIR)/design.json \
-	  XPROP_BENCH=$(ECO_DIR)/src/tb/xprop_tb.sv XPROP_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/6_final.v" \
-	  CHECKS_DIR=$(ECO_DIR)/checks; \
-	part "1.1 cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_DIR=$(ECO_LAYOUT); \
-	part "1.1 clock report" $(MAKE) --no-print-directory eco-clock-report; \
-	part "1.1 fixed paths" $(MAKE) --no-print-directory fixed-paths FIXED_DEF=$(ECO_LAYOUT)/6_final.def \
-	  FIXED_SPEF=build/signoff/bega_bse_eco/parasitics/SS.spef FIXED_SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	  FIXED_RESULTS=$(ECO_DIR)/checks/fixed_paths; \
+	part "cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final; \
+	part "clock report" $(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final; \
+	part "fixed paths" $(MAKE) --no-print-directory fixed-paths; \
 	echo "Sign-off summary, $$(( $$(date +%s) - start )) s after the views:"; \
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status

@@ -16,8 +16,8 @@ Changes in release 1.1
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0, so
 outline, pins, pin order, placement, clock tree and power grid are those of
-release 1.0. ``make eco-layout eco-views`` builds it into ``build/eco``, and
-``runs/2026-12-24-eco.rst`` records its sign-off.
+release 1.0. It is rebuilt from commit a4aa925 (``make signoff`` there builds
+both releases), and ``runs/2026-12-24-eco.rst`` records its sign-off.
 
 - ``m_axis_tvalid`` is low after every edge at which ``rst_n`` is sampled low
   (*Bega-BSE interface*, section Reports during reset). In release 1.0 it
@@ -35,19 +35,17 @@ release 1.0. ``make eco-layout eco-views`` builds it into ``build/eco``, and
 - Three cells are added (two gates and the isolation buffer) and two removed.
   No cell of release 1.0 moved, and nine nets were routed again.
 
-Use the LEF in ``views/`` for both releases (it is the same file) and the
-Liberty models in ``views/`` for release 1.1. Those of release 1.0 are in
-``views/release-1.0/``.
+Use the LEF in ``views/`` for every release (it is the same file). The Liberty
+models of each release are those in ``views/`` at its commit.
 
 Views
 =====
 
-``make views`` writes the hand-off views of release 1.0 into ``build/views``
-from the final database, and ``make eco-views`` those of release 1.1 into
-``build/eco/views``. The abstract and the two timing models are also committed,
-and each release's sign-off compares its own with each rebuild: ``views/`` holds
-the LEF of both releases and the Liberty models of release 1.1, and
-``views/release-1.0/`` the Liberty models of release 1.0.
+``make views`` writes the hand-off views into ``build/views`` from the final
+database. The abstract and the two timing models are also committed in
+``views/``, and the sign-off compares them with each rebuild. The LEF is that
+of releases 1.0 and 1.1. Until release 1.2 renews them, the Liberty models in
+``views/`` are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

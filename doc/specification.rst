@@ -953,3 +953,30 @@ simulation allows for it. The chains exist only in the layout, not in the RTL.
 
 Shift runs at 100 MHz with ``scan_en`` high, which also opens the clock gates.
 Capture runs at the functional period in the ``func`` mode.
+
+Release 1.2
+===========
+
+Release 1.2 implements the function of release 1.1 again, on a new layout with
+the same ports, pin order, outline and LEF, to remove most of the delay cells
+and cut the power. Its targets:
+
+- at most 2,000 delay cells (HB1 to HB4) in the final layout, against 5,063 in
+  release 1.0, most of which stand ahead of the 968 macro inputs for the
+  macros' 50 ps input hold;
+- a cell area of at most 7,900 um2 (release 1.0: 8,153.3 um2);
+- the cells' power on the sustained workload at the typical corner at least
+  5% below that of the first 1.2 layout, which only folds the 1.1 change in.
+  The exact target is that layout's figure less the cuts that its power report
+  by group names, each with its size. The macros' share is reported apart as
+  an estimate and is not a target, because their models are typical-only and
+  charge clock-pin energy at every edge;
+- every limit and own check of release 1.1 still met.
+
+The hold that each macro input needs at the fast corner is broken down first,
+and the changes follow the sizes of its terms: an earlier clock at the macro
+clock pins within the insertion and skew limits, macros and their launch
+registers on shared branches of the tree, and the data path (launch registers,
+repair margin, delay cell choice, shared delays). Threshold recovery on the
+routed database then moves cells to a higher threshold where both corners keep
+their slack.

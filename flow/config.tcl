@@ -9,6 +9,8 @@ set base_flavour L
 # Floorplan
 set core_utilization 0.54
 set core_aspect 1.4
+# Sites and rows of the core, fixed by the netlist of the frozen RTL at that utilization and aspect
+set core_sites_rows {2491 698}
 set core_space 2.16
 set macro_halo {2.16 1.08}
 set site_name asap7sc7p5t
@@ -18,7 +20,8 @@ set tap_distance 25
 set occasion_macro_x 0.60
 set power_stack_gap 0.5
 
-# Pins
+# Pins, placed as the released abstract has them
+set released_lef views/bega_bse.lef
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner_keepout 4.0

@@ -37,12 +37,13 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_width * $core_aspect / $row_height))}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+# The outline stays that of the frozen RTL, whose netlist sized it at the starting utilization
+set sites [lindex $core_sites_rows 0]
+set rows [lindex $core_sites_rows 1]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.1f%% utilization" \
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 set core_right [format %.3f [expr {$core_space + $sites * $site_width}]]
 set core_top [format %.3f [expr {$core_space + $rows * $row_height}]]
@@ -159,36 +160,45 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Build the power grid
 source $flow_dir/pdn.tcl
 
-# Place the pins
-# The ingest pins keep to the west edge between the codebook macros, and the report pins to
-# the east edge between the two filtered-power stacks.
-set die [$block getDieArea]
-proc um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# Place the pins where the released abstract has them
+# Ports, pins and pin order are those of release 1.0, which the hand-off LEF fixes for the chip.
+proc released_pins {lef} {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set pins [dict create]
+  foreach {block name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $text] {
+    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+      error "Pins: no shape for $name in [file tail $lef]"
+    }
+    dict set pins $name [list $layer $x0 $y0 $x1 $y1]
+  }
+  return $pins
 }
-set codebook_low [[[lindex $codebook_macros 1] getBBox] yMax]
-set codebook_high [[[lindex $codebook_macros 0] getBBox] yMin]
-set power_low [[[lindex $power_macros 2] getBBox] yMax]
-set power_high [[[lindex $power_macros 1] getBBox] yMin]
-set ingest_pins [lmap port [get_ports {s_axis_* rst_n}] {get_full_name $port}]
-set report_pins [lmap port [get_ports m_axis_*] {get_full_name $port}]
-set_io_pin_constraint -pin_names $ingest_pins -region [format "left:%.3f-%.3f" [um $codebook_low] [um $codebook_high]]
-set_io_pin_constraint -pin_names {s_axis_tready rst_n} -group -order
-set_io_pin_constraint -pin_names $report_pins -region [format "right:%.3f-%.3f" [um $power_low] [um $power_high]]
-
-set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
-set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {[um $die_center] - 0.5}] [expr {[um $die_center] + 0.5}]]
-
-# Give each chain its pins under its own strip: in at a third, out at two thirds
-set strip [expr {double($core_east - $core_west) / $scan_chains}]
-for {set i 0} {$i < $scan_chains} {incr i} {
-  foreach {port share} [list "scan_in\[$i\]" 0.33 "scan_out\[$i\]" 0.67] {
-    set x [um [expr {$core_west + ($i + $share) * $strip}]]
-    set_io_pin_constraint -pin_names [list $port] -region [format "bottom:%.3f-%.3f" [expr {$x - 0.5}] [expr {$x + 0.5}]]
+set pins [released_pins $flow_dir/../$released_lef]
+set ports {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni {VDD VSS}} {
+    lappend ports [get_full_name $port]
   }
 }
-set_io_pin_constraint -pin_names scan_en -region [format "bottom:%.3f-%.3f" [expr {[um $die_center] - 0.5}] [expr {[um $die_center] + 0.5}]]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout
+set ports [lsort $ports]
+if {$ports ne [lsort [dict keys $pins]]} {
+  error "Pins: the design's [llength $ports] ports differ from the [dict size $pins] pins of $released_lef"
+}
+set die [$block getDieArea]
+foreach port $ports {
+  lassign [dict get $pins $port] layer x0 y0 x1 y1
+  if {$x1 > [expr {double([$die xMax]) / $dbu}] || $y1 > [expr {double([$die yMax]) / $dbu}]} {
+    error "Pins: $port of $released_lef lies outside the die"
+  }
+  place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+}
+puts "Pins: [llength $ports] signal pins placed as in $released_lef"
 
 # Check and save
 check_macros floorplan

@@ -264,6 +264,7 @@ module bega_bse
   bse_report u_report (
     .clk           (clk),
     .reset         (reset_report),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_report (result_report),

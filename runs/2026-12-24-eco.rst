@@ -9,6 +9,11 @@ release 1.0, built by ``make eco-layout eco-views`` into ``build/eco``. The
 released RTL, bench, constraints and layout scripts are unchanged, so ``make``
 still rebuilds the 1.0 layout and ``signoff/bega_bse.toml`` still judges it.
 
+The ECO's patches, scripts, make targets and configuration named here are those
+of commit a4aa925, from which release 1.1 is rebuilt. The main line has since
+folded the patches into its sources and dropped the ECO (release 1.2), so they
+are no longer in later commits.
+
 The figures below come from ``signoff run signoff/bega_bse_eco.toml --record``
 on the working tree that became commit fc47fee (25 min 44 s, SIGNOFF PASS, 30
 passed, not applicable antenna, levels, faults and record). That tree differed
@@ -66,13 +71,12 @@ then reads ``build/layout/6_final.odb``, takes in the target netlist, places
 only the new cells where fillers stood (every other cell locked), routes only
 the changed nets, times the result on extracted parasitics, repairs what it
 shows, fills and saves ``5_eco.odb``. ``flow/final.tcl`` and the GDS merge
-follow, unchanged, in ``build/eco/layout``. The intake reported::
-
-    [INFO ECO-0020] Of 49070 inputs of registers, blocks and output ports 1 get another signal.
-    2 gates of the new netlist come, 0 signals are mended by a few gates, 0 inputs of gates move.
-    The solver proved 2564 nets equal and gave up on 0.
-    [INFO ECO-0023] Of 120443 cells 2 go and 2 come; 0 pins of cells that stay change nets;
-    8 nets have other pins.
+follow, unchanged, in ``build/eco/layout``. The layout tool's netlist intake
+compared the target netlist with the released one and found one register input
+(of 49,070 inputs of registers, macros and output ports) with another signal,
+two gates to add and two to remove, no input of a kept gate moved, and eight
+nets with other pins; it proved the other nets of the change's cone equal.
+``tools/README.rst``, section Functional ECO, quotes its report.
 
 The first timing after routing missed setup by 16.5 ps on ``rst_n`` to
 ``s_axis_tready``. The new gate in the report unit had loaded the net of the

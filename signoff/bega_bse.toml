@@ -41,16 +41,16 @@ reason = "scan flops are swapped in and the 16 chains stitched by the layout flo
 sources.VDD = [["M9", 20.36, 24.0], ["M9", 20.36, 72.0], ["M9", 20.36, 120.0], ["M9", 20.36, 168.0], ["M9", 52.76, 24.0], ["M9", 52.76, 72.0], ["M9", 52.76, 120.0], ["M9", 52.76, 168.0], ["M9", 85.16, 24.0], ["M9", 85.16, 72.0], ["M9", 85.16, 120.0], ["M9", 85.16, 168.0], ["M9", 117.56, 24.0], ["M9", 117.56, 72.0], ["M9", 117.56, 120.0], ["M9", 117.56, 168.0]]
 sources.VSS = [["M9", 14.96, 24.0], ["M9", 14.96, 72.0], ["M9", 14.96, 120.0], ["M9", 14.96, 168.0], ["M9", 47.36, 24.0], ["M9", 47.36, 72.0], ["M9", 47.36, 120.0], ["M9", 47.36, 168.0], ["M9", 79.76, 24.0], ["M9", 79.76, 72.0], ["M9", 79.76, 120.0], ["M9", 79.76, 168.0], ["M9", 112.16, 24.0], ["M9", 112.16, 72.0], ["M9", 112.16, 120.0], ["M9", 112.16, 168.0]]
 
-# Hand-off views of release 1.0, written by make views from the final layout
-# The LEF is the same for release 1.1, whose Liberty models stand in views/.
+# Hand-off views, written by make views from the final layout
+# The LEF stays that of release 1.1; the Liberty models are renewed with each release's layout.
 [[rebuilt]]
 committed = "views/bega_bse.lef"
 built = "build/views/bega_bse.lef"
 
 [[rebuilt]]
-committed = "views/release-1.0/bega_bse_ss.lib"
+committed = "views/bega_bse_ss.lib"
 built = "build/views/bega_bse_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-1.0/bega_bse_ff.lib"
+committed = "views/bega_bse_ff.lib"
 built = "build/views/bega_bse_ff.lib"
