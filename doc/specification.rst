@@ -545,7 +545,9 @@ Reset
 (``reset_<unit>``), and registered a third time inside each unit
 (``reset_local``, replicated as needed). These registers are kept through
 synthesis. Control state (valid bits, counters, the per-user table, the credit
-and the FIFO) is reset from ``reset_local``. Datapath registers have no reset.
+and the FIFO) is reset from ``reset_local``; the table from its eight copies of
+it, one for each block of eight users, which also open that block's clock gate
+(release 1.2). Datapath registers have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +814,16 @@ register tree, not on a separate tree.
      - Scan shift
 
 Each register bank of a stage is clocked through a ``bse_clock_gate`` that a
-replicated valid copy enables. Control flops (valid bits, counters, the table)
-are not gated. ``scan_en`` drives the test enable of the clock gates and opens
-them while the chains shift.
+replicated valid copy enables. From release 1.2 each block of eight users of the
+per-user table has a gate too, open in reset and for a commit to one of its
+users (see Release 1.2). Other control flops (valid bits, counters) are not
+gated. ``scan_en`` drives the test enable of the clock gates and opens them
+while the chains shift.
+
+From release 1.2 the eight macro clock pins come about 40 to 55 ps before the
+registers' mean arrival at the slow corner, within the skew limit over
+registers and macro pins, which moves hold margin from the macro inputs to the
+macro outputs (see Release 1.2).
 
 Clock transition
 ----------------
@@ -962,8 +971,9 @@ the same ports, pin order, outline and LEF, to remove most of the delay cells
 and cut the power. Its targets:
 
 - at most 2,000 delay cells (HB1 to HB4) in the final layout, against 5,063 in
-  release 1.0, most of which stand ahead of the 968 macro inputs for the
-  macros' 50 ps input hold;
+  release 1.0. The plan first expected most of them ahead of the 968 macro
+  inputs; the breakdown below shows two thirds of them on scan hops, and the
+  work follows the breakdown;
 - a cell area of at most 7,900 um2 (release 1.0: 8,153.3 um2);
 - the cells' power on the sustained workload at the typical corner at least
   5% below that of the first 1.2 layout, which only folds the 1.1 change in.
@@ -980,3 +990,81 @@ registers on shared branches of the tree, and the data path (launch registers,
 repair margin, delay cell choice, shared delays). Threshold recovery on the
 routed database then moves cells to a higher threshold where both corners keep
 their slack.
+
+Changes planned from the first 1.2 layout
+-----------------------------------------
+
+The first 1.2 layout folds the 1.1 change in and keeps the 1.0 flow. Its
+delay cells and its power, read by group before any change, decide the
+changes below. The figures in this section are those of the release 1.0
+sign-off run (``runs/2026-12-24-release.rst``), read by group.
+
+*Where the delay cells stand.* Of the 5,063 delay cells of release 1.0, 3,210
+pad scan hops (a scan flop's scan input fed by the previous flop of its
+chain), 1,107 pad other register inputs, 686 pad macro inputs and 60 serve
+several of these. The hold repair pads each end to a margin of 10 ps. At the
+clock-tree stage, 2,540 scan hops got a delay cell, and before it about 2,200
+of them already had between 0 and 10 ps of hold slack: they were padded for
+the margin alone. Of the 11,868 scan hops, 4,644 join flops on different leaf
+nets of the tree, and these hold 2,484 of the 2,540 padded hops.
+
+*Changes to the data path of hold.*
+
+1. The repair margin comes down to the largest difference between the flow's
+   hold slack and the sign-off's, compared endpoint by endpoint (every endpoint
+   under 30 ps at sign-off, both modes, both corners, by class: scan hops,
+   register inputs, macro inputs) on the first 1.2 layout. The flow's final
+   timing is at most 5.7 ps more optimistic than the sign-off's there, so the
+   margin is 6 ps, and hold is repaired once, on the global routes, and again
+   on the extracted routes wherever an end is under the margin. The clock-tree
+   stage repairs setup only, because padding on estimated wires left ends that
+   the global routes padded a second time.
+2. After the tree is built and before any hold repair, each chain is ordered
+   again so that flops on one leaf net follow each other. Each chain keeps its
+   flops (so its length of 741 or 742), its ports, its first and its last flop.
+   A hop within one leaf net sees almost no skew. The scan shift check reads
+   the new order.
+3. Hold is padded with delay cells only (HB1 to HB4 in RVT, plain buffers
+   barred while hold is repaired), so that every padding cell is counted. The
+   repair takes the smallest cell that covers an end: HB1 gives 14.8 ps at the
+   fast corner and 28.3 ps at the slow one for 0.058 um2, HB4 37.8 and 74.8 ps
+   for 0.102 um2.
+4. The macro clock pins are tapped earlier than the registers' mean, within
+   the insertion and skew limits at the slow corner as the clock script
+   measures them over registers and macro pins. At the fast corner the tree
+   runs at about 0.6 of its slow delay, so 50 ps at the slow corner buy about
+   30 ps of hold at the macro inputs.
+
+*Where the power goes.* The cells took 16.9 mW of the 45.2 mW: 8.5 mW in the
+registers, 4.4 mW in combinational logic, 3.7 mW in the clock tree and
+0.2 mW in the delay cells; 0.06 mW of it is leakage at the typical corner.
+The 3,556 flops of the ingest that take the clock ungated draw 4.5 mW,
+almost all of it clock-pin energy, while their outputs switch for 0.002 mW:
+they are the per-user table, which changes only on the last beat of a good
+configuration or vector packet of its user and holds its value in every other
+cycle.
+
+*Change to the RTL.* Each of the eight blocks of eight users that already
+have their own copy of the table reset gets a clock gate of the library
+(``bse_clock_gate``), in ``bse_ingest``. Its enable is the OR of the block's
+reset copy, a configuration commit to a user of the block (the user of the
+configuration packet) and a vector commit of a user of the block (the vector's
+effective user ``held.user``, the same one that the next-state logic decodes,
+so an occasion end inside another user's PRB opens the right block); its test
+enable is ``scan_en``, as for every other gate. The table registers of the block take the gated clock, and their next
+state is that of release 1.1 under the same priority (reset, configuration,
+vector). The table's behaviour at the ports is unchanged; only the clock-pin
+energy of the idle blocks goes. A block's clock then runs in about one cycle
+in eight, and at most one block is open in a cycle outside reset.
+
+*Threshold recovery.* After routing, cells move to RVT where setup at the slow
+corner keeps a margin of 5 ps. Cells of the clock network (buffers, gates,
+macro taps) stay, since their delay moves insertion, skew and clock-path slew,
+which no slack shows; the clock script checks these after the recovery. RVT is
+30 to 45% slower at the slow corner, so cells move first where their worst
+path keeps its margin even if every cell on it moves, and then in batches that
+are taken back if setup falls under the margin. Hold only gains, and any end
+left under the hold margin is padded on the extracted routes. The flops are LVT, and an
+RVT flop takes about 3 to 7% less clock-pin energy at the typical corner
+(library, clock slew 10 to 40 ps), so this also cuts register power; leakage
+at the typical corner is too small to count.

@@ -168,14 +168,14 @@ module bse_ingest
   end
 
   // commit to the per-user table
-  logic [GROUP_BITS-1:0] table_pointer      [USERS];
-  logic [GROUP_BITS-1:0] table_group        [USERS];
-  logic [3:0]            table_filter_shift [USERS];
-  logic [5:0]            table_norm_shift   [USERS];
-  logic [GROUPS-1:0]     table_measured     [USERS];
-  logic [USERS-1:0]      table_open;
-  logic [USERS-1:0]      table_has_sum;
-  logic [USERS-1:0]      table_cleared;
+  wire [GROUP_BITS-1:0]  table_pointer      [USERS];
+  wire [GROUP_BITS-1:0]  table_group        [USERS];
+  wire [3:0]             table_filter_shift [USERS];
+  wire [5:0]             table_norm_shift   [USERS];
+  wire [GROUPS-1:0]      table_measured     [USERS];
+  wire [USERS-1:0]       table_open;
+  wire [USERS-1:0]       table_has_sum;
+  wire [USERS-1:0]       table_cleared;
   logic                  prb_open;
   logic [5:0]            prb_user;
   held_t                 held;
@@ -183,39 +183,78 @@ module bse_ingest
 
   assign config_user = tuser_port[7:2];
 
-  always_ff @(posedge clk) begin
-    for (int user = 0; user < USERS; user++) begin
-      if (reset_table_copy[user / BLOCK_USERS]) begin
-        table_pointer[user] <= '0;
-        table_group[user] <= '0;
-        table_filter_shift[user] <= '0;
-        table_norm_shift[user] <= '0;
-        table_measured[user] <= '0;
-        table_open[user] <= 1'b0;
-        table_has_sum[user] <= 1'b0;
-        table_cleared[user] <= 1'b1;
-      end else if (config_commit && config_user == 6'(user)) begin
-        table_pointer[user] <= tdata_port[GROUP_BITS-1:0];
-        table_filter_shift[user] <= tdata_port[9:6];
-        table_norm_shift[user] <= tdata_port[15:10];
-        if (tdata_port[16]) begin
-          table_cleared[user] <= 1'b1;
-          table_measured[user] <= '0;
-        end
-      end else if (vector_commit && held.user == 6'(user)) begin
-        table_open[user] <= !occasion_end;
-        table_group[user] <= held.group;
-        if (!held.open) begin
-          table_pointer[user] <= held.group + GROUP_BITS'(1);
-        end
-        if (prb_close) begin
-          table_has_sum[user] <= !occasion_end;
-        end
-        if (occasion_end) begin
-          table_cleared[user] <= 1'b0;
-          table_measured[user][held.group] <= 1'b1;
+  // Each block of users takes a clock of its own, open in reset and for a commit to one of its users
+  // The table holds its value in every other cycle, so its idle blocks spend no clock-pin energy. The enable
+  // decodes the same users as the next state: the configured user, and the effective user of the vector.
+  for (genvar block = 0; block < TABLE_BLOCKS; block++) begin : g_table_block
+    localparam int FIRST = block * BLOCK_USERS;
+    logic                   block_clock;
+    logic                   block_write;
+    logic [GROUP_BITS-1:0]  pointer      [BLOCK_USERS];
+    logic [GROUP_BITS-1:0]  group        [BLOCK_USERS];
+    logic [3:0]             filter_shift [BLOCK_USERS];
+    logic [5:0]             norm_shift   [BLOCK_USERS];
+    logic [GROUPS-1:0]      measured     [BLOCK_USERS];
+    logic [BLOCK_USERS-1:0] occasion_open;
+    logic [BLOCK_USERS-1:0] has_sum;
+    logic [BLOCK_USERS-1:0] cleared;
+
+    assign block_write = reset_table_copy[block]
+                       | (config_commit & (config_user / 6'(BLOCK_USERS) == 6'(block)))
+                       | (vector_commit & (held.user / 6'(BLOCK_USERS) == 6'(block)));
+
+    bse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (block_write),
+      .test_enable (scan_en),
+      .gated_clk   (block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      for (int slot = 0; slot < BLOCK_USERS; slot++) begin
+        if (reset_table_copy[block]) begin
+          pointer[slot] <= '0;
+          group[slot] <= '0;
+          filter_shift[slot] <= '0;
+          norm_shift[slot] <= '0;
+          measured[slot] <= '0;
+          occasion_open[slot] <= 1'b0;
+          has_sum[slot] <= 1'b0;
+          cleared[slot] <= 1'b1;
+        end else if (config_commit && config_user == 6'(FIRST + slot)) begin
+          pointer[slot] <= tdata_port[GROUP_BITS-1:0];
+          filter_shift[slot] <= tdata_port[9:6];
+          norm_shift[slot] <= tdata_port[15:10];
+          if (tdata_port[16]) begin
+            cleared[slot] <= 1'b1;
+            measured[slot] <= '0;
+          end
+        end else if (vector_commit && held.user == 6'(FIRST + slot)) begin
+          occasion_open[slot] <= !occasion_end;
+          group[slot] <= held.group;
+          if (!held.open) begin
+            pointer[slot] <= held.group + GROUP_BITS'(1);
+          end
+          if (prb_close) begin
+            has_sum[slot] <= !occasion_end;
+          end
+          if (occasion_end) begin
+            cleared[slot] <= 1'b0;
+            measured[slot][held.group] <= 1'b1;
+          end
         end
       end
+    end
+
+    for (genvar slot = 0; slot < BLOCK_USERS; slot++) begin : g_slot
+      assign table_pointer[FIRST + slot] = pointer[slot];
+      assign table_group[FIRST + slot] = group[slot];
+      assign table_filter_shift[FIRST + slot] = filter_shift[slot];
+      assign table_norm_shift[FIRST + slot] = norm_shift[slot];
+      assign table_measured[FIRST + slot] = measured[slot];
+      assign table_open[FIRST + slot] = occasion_open[slot];
+      assign table_has_sum[FIRST + slot] = has_sum[slot];
+      assign table_cleared[FIRST + slot] = cleared[slot];
     end
   end
 
