@@ -1,8 +1,9 @@
 # Bega-BSE build
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route final eco gds clock_report check_floorplan place_image final_image clean_layout \
-  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths FORCE
+.PHONY: all ci synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+  model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
+  delay-cells delay_cell_image cell-power hold-breakdown FORCE
 
 SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
@@ -27,7 +28,8 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl views/bega_
 PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON)
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON)
-ECO_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+RECOVER_INPUTS := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef flow/recover.tcl $(LAYOUT_COMMON)
+ECO_INPUTS := $(LAYOUT_DIR)/5_recover.odb flow/eco.tcl $(LAYOUT_COMMON)
 FINAL_INPUTS := $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 GDS_INPUTS := $(LAYOUT_DIR)/6_final.def flow/scripts/merge_gds.py
 
@@ -42,6 +44,7 @@ INPUTS_2_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_3_place = $(PLACE_INPUTS)
 INPUTS_4_cts = $(CTS_INPUTS)
 INPUTS_5_route = $(ROUTE_INPUTS)
+INPUTS_5_recover = $(RECOVER_INPUTS)
 INPUTS_5_eco = $(ECO_INPUTS)
 INPUTS_6_final = $(FINAL_INPUTS)
 INPUTS_6_final_gds = $(GDS_INPUTS)
@@ -50,6 +53,7 @@ $(LAYOUT_DIR)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(LAYOUT_DIR)/3_place.inputs: $(PLACE_INPUTS)
 $(LAYOUT_DIR)/4_cts.inputs: $(CTS_INPUTS)
 $(LAYOUT_DIR)/5_route.inputs: $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/5_recover.inputs: $(RECOVER_INPUTS)
 $(LAYOUT_DIR)/5_eco.inputs: $(ECO_INPUTS)
 $(LAYOUT_DIR)/6_final.inputs: $(FINAL_INPUTS)
 $(LAYOUT_DIR)/6_final_gds.inputs: $(GDS_INPUTS)
@@ -60,11 +64,15 @@ $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_DIR)/2_f
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_place.inputs
 	$(call run_layout,3_place,flow/place.tcl)
 
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/4_cts.v &: $(LAYOUT_DIR)/4_cts.inputs
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/4_cts.v $(LAYOUT_DIR)/4_cts.chains &: $(LAYOUT_DIR)/4_cts.inputs
 	$(call run_layout,4_cts,flow/cts.tcl)
 
-$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.v &: $(LAYOUT_DIR)/5_route.inputs
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.v $(LAYOUT_DIR)/5_route.spef &: \
+  $(LAYOUT_DIR)/5_route.inputs
 	$(call run_layout,5_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/5_recover.odb $(LAYOUT_DIR)/5_recover.def $(LAYOUT_DIR)/5_recover.v &: $(LAYOUT_DIR)/5_recover.inputs
+	$(call run_layout,5_recover,flow/recover.tcl)
 
 $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def $(LAYOUT_DIR)/5_eco.v &: $(LAYOUT_DIR)/5_eco.inputs
 	$(call run_layout,5_eco,flow/eco.tcl)
@@ -96,6 +104,7 @@ place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 	$(call run_clock_report,4_cts)
 route: $(LAYOUT_DIR)/5_route.odb
+recover: $(LAYOUT_DIR)/5_recover.odb
 eco: $(LAYOUT_DIR)/5_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 	$(call run_clock_report,6_final)
@@ -153,6 +162,8 @@ signoff: final views
 	part "cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final; \
 	part "clock report" $(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final; \
 	part "fixed paths" $(MAKE) --no-print-directory fixed-paths; \
+	part "delay cells" $(MAKE) --no-print-directory delay-cells; \
+	part "cell power" $(MAKE) --no-print-directory cell-power; \
 	echo "Sign-off summary, $$(( $$(date +%s) - start )) s after the views:"; \
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
@@ -177,6 +188,45 @@ fixed-paths:
 	  tail -5 $(FIXED_RESULTS)/fixed_paths.log; echo "Fixed paths: FAIL, openroad exited with $$status"; \
 	fi; \
 	exit $$status
+
+# Release 1.2 targets that the sign-off does not measure
+# Delay cells by the check that they serve, held to the release's target, and their picture
+DELAY_CELL_MAX ?= 2000
+DELAY_DEF ?= $(LAYOUT_DIR)/6_final.def
+REPORT_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+REPORTS_DIR ?= build/reports
+
+delay-cells:
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) flow/scripts/delay_cells.py --def $(DELAY_DEF) --lef $(REPORT_LEFS) --max $(DELAY_CELL_MAX) \
+	  --out $(REPORTS_DIR)/delay_cells.tsv
+
+delay_cell_image:
+	$(KLAYOUT_PYTHON) flow/scripts/delay_cell_image.py --def $(DELAY_DEF) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(REPORT_LEFS) --out $(DELAY_IMAGE)
+
+# The cells' power on the workload at the typical corner, by group and kind, from the sign-off run's power report
+# The target is the first 1.2 layout's 16.959 mW less the cuts that its report names (runs/2026-12-24-baseline.rst).
+CELL_POWER_TARGET ?= 12.97
+POWER_INSTANCES ?= build/signoff/bega_bse/power/instances.tsv
+
+cell-power:
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) flow/scripts/power_groups.py --instances $(POWER_INSTANCES) --def $(DELAY_DEF) \
+	  --target-mw $(CELL_POWER_TARGET) --out $(REPORTS_DIR)/power_groups.tsv
+
+# Hold at the macro inputs at the fast corner, term by term, on the sign-off run's parasitics
+HOLD_SIGNOFF ?= build/signoff/bega_bse
+
+hold-breakdown:
+	@mkdir -p $(REPORTS_DIR)/hold
+	HOLD_DEF=$(abspath $(DELAY_DEF)) HOLD_SPEF_FF=$(abspath $(HOLD_SIGNOFF)/parasitics/FF.spef) \
+	HOLD_SPEF_SS=$(abspath $(HOLD_SIGNOFF)/parasitics/SS.spef) HOLD_SDC=$(abspath $(FUNC_SDC)) \
+	HOLD_RESULTS=$(abspath $(REPORTS_DIR)/hold) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/hold_breakdown.tcl > $(REPORTS_DIR)/hold/hold_breakdown.log 2>&1 \
+	  || { tail -5 $(REPORTS_DIR)/hold/hold_breakdown.log; exit 1; }
+	@tail -1 $(REPORTS_DIR)/hold/hold_breakdown.log
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def

@@ -49,7 +49,7 @@ set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Scan
 set scan_chains 16
-set scan_enable_cluster 24
+set scan_enable_cluster 96
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
@@ -65,8 +65,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_tree_skew 50
 set clock_max_insertion 350
 set clock_max_skew 80
+# The macro clock pins come this much before the registers' mean arrival at the slow corner, which moves hold
+# margin from the macro inputs to the macro outputs within the skew limit
+set macro_clock_advance 50
 
 # Timing repair
 set setup_margin 0
-set hold_margin 10
-set hold_delay_cells {HB*_ASAP7_75t_*}
+set hold_margin 6
+# Setup slack that the threshold recovery keeps at the slow corner, and its steps of cell slack
+set recovery_setup_margin 5
+set recovery_safe_slack 350
+set recovery_slack_steps {250 150 100 60 30}
+set hold_delay_cells {HB*_ASAP7_75t_R}

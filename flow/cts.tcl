@@ -93,11 +93,13 @@ set stage_delay [expr {[::tcl::mathop::+ {*}$stage_delays] / [llength $stage_del
 puts [format "Clock: registers at %.1f ps on average, %.1f ps a buffer stage" $target $stage_delay]
 
 # Hang each macro clock pin on a buffer of its own, beside the nearest pin of the ungated tree that comes one to
-# two stages ahead of the registers' mean arrival
+# two stages ahead of the macros' aim
 # A macro clock pin loads as much as 40 flops, so it never shares a leaf net with registers. The buffer stands
 # halfway, which splits a long way into two short wires with gentle edges.
-set earliest [expr {$target - 2.5 * $stage_delay}]
-set latest [expr {$target - 0.5 * $stage_delay}]
+set macro_target [expr {$target - $macro_clock_advance}]
+puts [format "Clock: macro clock pins aimed at %.1f ps, %.1f ps before the registers" $macro_target $macro_clock_advance]
+set earliest [expr {$macro_target - 2.5 * $stage_delay}]
+set latest [expr {$macro_target - 0.5 * $stage_delay}]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster $clock_buffer]
 set chains {}
@@ -142,7 +144,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set early {}
   foreach iterm $chains {
-    if {[late_arrival $iterm] < $target - 0.25 * $stage_delay} {
+    if {[late_arrival $iterm] < $macro_target - 0.25 * $stage_delay} {
       lappend early $iterm
     }
   }
@@ -175,6 +177,11 @@ foreach iterm $chains {
 global_connect
 detailed_placement
 
+# Order the scan chains by clock leaf, now that the leaves are known
+set chains [scan_order_by_leaf [scan_read_chains $results_dir/3_place.chains]]
+scan_restitch $chains
+scan_write_chains $results_dir/4_cts.chains $chains
+
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -184,9 +191,9 @@ report_stage_timing 4_cts_tree
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
-# Repair setup, then hold with room for the macros' input hold
+# Repair setup; hold is repaired once, on the global routes of the routing stage
+# Padding here on estimated wires left ends that the global routes then padded a second time.
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 detailed_placement
 global_connect
 

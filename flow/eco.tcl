@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Read the routed design and time it on extracted parasitics
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_recover.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -19,7 +19,7 @@ foreach corner {slow fast} {
   if {[sta::worst_slack_scene $scene max] < 0} {
     incr setup_misses
   }
-  if {[sta::worst_slack_scene $scene min] < 0} {
+  if {[sta::worst_slack_scene $scene min] < $hold_margin} {
     incr hold_misses
   }
 }
@@ -34,10 +34,10 @@ if {[info exists ::env(ECO_FORCE)]} {
 if {$setup_misses == 0 && $hold_misses == 0} {
   puts "ECO: setup and hold met at both corners, nothing to repair"
   foreach extension {odb def v} {
-    file copy -force $results_dir/5_route.$extension $results_dir/5_eco.$extension
+    file copy -force $results_dir/5_recover.$extension $results_dir/5_eco.$extension
     file mtime $results_dir/5_eco.$extension [clock seconds]
   }
-  puts "Saved $results_dir/5_eco.odb, a copy of 5_route.odb"
+  puts "Saved $results_dir/5_eco.odb, a copy of 5_recover.odb"
   exit 0
 }
 
@@ -47,14 +47,11 @@ global_route -start_incremental
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
-# Pad only the ends that miss hold, with the delay cells freed as in the tree stage
-# The tree and routing stages already kept the hold margin, so padding every end under it again would
-# add about 1,500 cells to a routed design.
+# Pad only the ends under the hold margin, with the delay cells as in the tree stage
+# The tree and routing stages already kept the margin on estimated wires, so padding every end under it again
+# would add many cells to a routed design.
 if {$hold_misses > 0} {
-  set delay_cells [get_lib_cells $hold_delay_cells]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0 {*}[tool_options eco_hold_repair]
-  set_dont_use $delay_cells
+  repair_hold $hold_margin {*}[tool_options eco_hold_repair]
 }
 detailed_placement
 global_connect

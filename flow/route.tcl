@@ -44,7 +44,7 @@ report_stage_timing 5_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_hold $hold_margin
 detailed_placement
 global_connect
 tee -variable messages {
@@ -92,6 +92,7 @@ report_cell_flavours
 save_stage 5_route
 save_netlist 5_route
 
-# Time the routed design on extracted parasitics
+# Time the routed design on extracted parasitics, and keep them for the threshold recovery
 extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing 5_route
+write_spef $results_dir/5_route.spef

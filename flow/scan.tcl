@@ -339,3 +339,136 @@ proc scan_remove_dead_buffers {nets} {
     set nets $next
   }
 }
+
+# Read a chain file: one line per chain, scan_in[i], its flops in shift order, scan_out[i]
+proc scan_read_chains {path} {
+  set handle [open $path]
+  set chains {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {![regexp {^scan_in\[(\d+)\]$} [lindex $fields 0] -> index] || [lindex $fields end] ne "scan_out\[$index\]"} {
+      error "Scan: bad chain line in [file tail $path]: [string range $line 0 60]"
+    }
+    lappend chains [lrange $fields 1 end-1]
+  }
+  close $handle
+  return $chains
+}
+
+proc scan_write_chains {path chains} {
+  set handle [open $path w]
+  set index 0
+  foreach chain $chains {
+    puts $handle "scan_in\[$index\] [join $chain { }] scan_out\[$index\]"
+    incr index
+  }
+  close $handle
+}
+
+proc scan_leaf {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+# Order each chain again so that the flops of one clock leaf follow each other
+# A hop between two flops of one leaf net sees almost no skew, so it needs no hold padding. Each chain keeps its
+# flops, its first and its last flop; the leaves come in the order in which the chain first meets them, and the
+# flops of a leaf keep their order along the chain.
+proc scan_order_by_leaf {chains} {
+  set block [ord::get_db_block]
+  set ordered {}
+  set before 0
+  set after 0
+  foreach chain $chains {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set leaves {}
+    set members [dict create]
+    set previous ""
+    foreach name $chain {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "Scan: chain flop $name is not in the design"
+      }
+      set leaf [scan_leaf $inst]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr before
+      }
+      set previous $leaf
+      if {![dict exists $members $leaf]} {
+        lappend leaves $leaf
+      }
+      dict lappend members $leaf $name
+    }
+
+    # The first flop's leaf comes first and the last flop's leaf last, each with its flop at the chain's end
+    set first_leaf [scan_leaf [$block findInst $first]]
+    set last_leaf [scan_leaf [$block findInst $last]]
+    set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $leaves $first_leaf] $last_leaf]
+    set leaves [concat [list $first_leaf] $middle]
+    if {$last_leaf ne $first_leaf} {
+      lappend leaves $last_leaf
+    }
+    set new {}
+    foreach leaf $leaves {
+      set new [concat $new [dict get $members $leaf]]
+    }
+    set new [concat [list $first] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $new $first] $last] \
+      [list $last]]
+    if {[llength $new] != [llength $chain] || [lsort $new] ne [lsort $chain]} {
+      error "Scan: ordering by leaf changed the flops of the chain that starts with $first"
+    }
+    set previous ""
+    foreach name $new {
+      set leaf [scan_leaf [$block findInst $name]]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr after
+      }
+      set previous $leaf
+    }
+    lappend ordered $new
+  }
+  puts "Scan: hops between clock leaves, $before before ordering by leaf, $after after"
+  return $ordered
+}
+
+# Stitch chains in a given order, keeping their ports and scan-out buffers
+# Each scan input moves to the output of the flop now before it. Buffers that fed only old scan inputs go.
+proc scan_restitch {chains} {
+  set block [ord::get_db_block]
+  set old_nets {}
+  set index 0
+  foreach chain $chains {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {$previous eq "NULL"} {
+      error "Scan: port scan_in\[$index\] has no net"
+    }
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set si [$inst findITerm SI]
+      set net [$si getNet]
+      if {$net ne $previous} {
+        if {$net ne "NULL"} {
+          lappend old_nets $net
+          $si disconnect
+        }
+        $si connect $previous
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set buffer [$block findInst "scan_out_buffer_$index"]
+    if {$buffer eq "NULL"} {
+      error "Scan: scan_out_buffer_$index is missing"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $previous} {
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $previous
+    }
+    incr index
+  }
+  scan_remove_dead_buffers [lsort -unique $old_nets]
+}

@@ -214,13 +214,18 @@ proc save_netlist {stage} {
   write_verilog -remove_cells $physical $results_dir/$stage.v
 }
 
-# Repair hold with the delay cells, which the placement's dont-use list bars with every other *xp* cell
-# A macro input needs 50 ps of hold, and one delay cell there takes the place of several buffers.
-proc repair_hold {} {
-  global hold_delay_cells hold_margin
+# Repair hold with the delay cells alone, which the placement's dont-use list bars with every other *xp* cell
+# A macro input needs 50 ps of hold, and one delay cell there takes the place of several buffers. Plain buffers are
+# barred while hold is repaired, so that every cell that pads hold is a delay cell and is counted as one.
+proc repair_hold {margin args} {
+  global hold_delay_cells dont_use_cells
   set delay_cells [get_lib_cells $hold_delay_cells]
+  set buffers [get_lib_cells {BUF*_ASAP7_75t_*}]
+  set_dont_use $buffers
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_use $buffers
+  set_dont_use $dont_use_cells
   set_dont_use $delay_cells
 }
 
