@@ -15,7 +15,7 @@ MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram_256x64.v tb/macros
 
 SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 SCAN_FALLBACK ?= no
-SCAN_CHAINS ?= $(LAYOUT_DIR)/3_place.chains
+SCAN_CHAINS ?= $(LAYOUT_DIR)/4_cts.chains
 SCAN_SEED ?= 1
 SCAN_SIM_OPTIONS ?=
 
