@@ -49,7 +49,7 @@ set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Scan
 set scan_chains 16
-set scan_enable_cluster 96
+set scan_enable_cluster 48
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 

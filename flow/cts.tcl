@@ -194,6 +194,10 @@ report_clock_latency -scenes fast
 # Repair setup; hold is repaired once, on the global routes of the routing stage
 # Padding here on estimated wires left ends that the global routes then padded a second time.
 repair_timing -setup -setup_margin $setup_margin
+
+# Move cells to RVT before any hold is padded
+# The slower clock-to-output and gates of RVT give short paths hold that delay cells would otherwise pad.
+recover_thresholds
 detailed_placement
 global_connect
 

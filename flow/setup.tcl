@@ -229,6 +229,108 @@ proc repair_hold {margin args} {
   set_dont_use $delay_cells
 }
 
+# Threshold recovery
+# Keep the clock network as built: a slower buffer or gate there would move insertion, skew and clock-path slew,
+# which no slack shows. Move other cells to RVT, the highest threshold of the library, where setup keeps its
+# margin. RVT twins share the footprint and pins of their LVT and SLVT cells, so placement and routing stand.
+# An RVT cell is 30 to 45% slower at the slow corner, so a cell whose worst path has at least
+# recovery_safe_slack of slack may move even if every other cell of that path moves too; rounds repeat while
+# such cells are left. Below that, batches go from the most slack down, and a batch that leaves setup under
+# the margin is taken back and tried again by halves. RVT is slower at the fast corner too, so hold only gains.
+proc recovery_cell_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/[$mterm getName]"] slack_max]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recovery_candidates {threshold kept} {
+  set db [ord::get_db]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $kept [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+      continue
+    }
+    set slack [recovery_cell_slack $inst]
+    if {$slack ne "" && $slack >= $threshold} {
+      lappend found [list [$inst getName] [$master getName] [$twin getName] $slack]
+    }
+  }
+  return [lsort -real -decreasing -index 3 $found]
+}
+
+proc recovery_swap {batch column} {
+  foreach item $batch {
+    replace_cell [get_cells [lindex $item 0]] [lindex $item $column]
+  }
+}
+
+proc recovery_worst_setup {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+
+proc recover_thresholds {} {
+  global recovery_setup_margin recovery_safe_slack recovery_slack_steps
+  set kept [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        dict set kept [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  puts "Recovery: [dict size $kept] cells of the clock network kept"
+
+  set swapped 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set batch [recovery_candidates $recovery_safe_slack $kept]
+    if {[llength $batch] == 0} {
+      break
+    }
+    recovery_swap $batch 2
+    incr swapped [llength $batch]
+    puts [format "Recovery: round %d, %d cells with %g ps or more moved, worst setup %.1f ps" $round \
+      [llength $batch] $recovery_safe_slack [recovery_worst_setup]]
+  }
+  foreach threshold $recovery_slack_steps {
+    set batch [recovery_candidates $threshold $kept]
+    while {[llength $batch] > 0} {
+      recovery_swap $batch 2
+      if {[recovery_worst_setup] >= $recovery_setup_margin} {
+        incr swapped [llength $batch]
+        puts [format "Recovery: %d cells with %g ps or more moved, worst setup %.1f ps" [llength $batch] \
+          $threshold [recovery_worst_setup]]
+        break
+      }
+      recovery_swap $batch 1
+      if {[llength $batch] < 50} {
+        break
+      }
+      set batch [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
+    }
+  }
+  puts [format "Recovery: %d cells moved to RVT, worst setup %.1f ps" $swapped [recovery_worst_setup]]
+}
+
 # Count the markers of the router's own checker
 proc count_drc_markers {report} {
   drt::check_drc -output_file $report

@@ -54,3 +54,16 @@ built = "build/views/bega_bse_ss.lib"
 [[rebuilt]]
 committed = "views/bega_bse_ff.lib"
 built = "build/views/bega_bse_ff.lib"
+
+# Targets of release 1.2 that the sign-off measures
+# Release 1.0 had 8,153.3 um2 of cells. The cells' power is the workload's at the typical corner without the
+# macros' estimate; its target is the first 1.2 layout's 16.959 mW less the cuts that its power report names
+# (runs/2026-12-24-baseline-1.2.rst). make delay-cells holds the delay-cell count, which the sign-off does not.
+[[goal]]
+figure = "cell_area_um2"
+max = 7900
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.97
