@@ -11,7 +11,6 @@ TARGET_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.01
 SCAN_CHAINS = 16
-ENABLE_FANOUT = 32
 CLOCK_CENTER_SHARE = 0.02
 REPORT_WINDOW_MIN_UM = 5.0
 ROUTING_TOP = "M7"
@@ -308,7 +307,8 @@ def check_pins(design, north, south):
     report("pin supplies", len(supply) == 2 and layers == {"M9"}, f"{supply} on {sorted(l for l in layers if l)}")
 
 
-def check_scan(design, masters):
+def check_scan(design, masters, settings):
+    enable_fanout = int(settings.get("scan_enable_cluster", "32"))
     components = design["components"]
     pin_to_net = {}
     for net, connections in design["nets"].items():
@@ -389,7 +389,7 @@ def check_scan(design, masters):
         net = pin_to_net.get((inst, pin))
         depth = 0
         while net is not None and ("PIN", "scan_en") not in design["nets"][net] and depth < 8:
-            if len(design["nets"][net]) > ENABLE_FANOUT + 1:
+            if len(design["nets"][net]) > enable_fanout + 1:
                 heavy.add(net)
             driver = drivers.get(net)
             if driver is None or not components[driver]["master"].startswith("BUF"):
@@ -403,7 +403,7 @@ def check_scan(design, masters):
             levels.add(depth)
     report("scan enable tree", unreached == 0 and not heavy and 0 not in levels,
            f"{len(enable_pins)} SE pins, {unreached} not reached from scan_en, buffer levels {sorted(levels)}, "
-           f"{len(heavy)} nets over {ENABLE_FANOUT} loads")
+           f"{len(heavy)} nets over {enable_fanout} loads (scan_enable_cluster)")
 
 
 def check_layers(settings, design):
@@ -442,7 +442,7 @@ def main():
     placed = read_def(args.placed)
     window, north, south = check_macros(placed, masters, settings, core_box(placed))
     check_pins(placed, north, south)
-    check_scan(placed, masters)
+    check_scan(placed, masters, settings)
     check_layers(settings, placed)
 
     failed = results.count(False)
