@@ -9,7 +9,10 @@ against the budgets. A second reading of the revised plan added three cases,
 RC-1 to RC-3. A review of the layout of commit f09602a and its records
 added R2-1 to R2-5, which concern the flow and the records. A review of release
 1.0 (commit 8df093f) added R3-1 to R3-3, which release 1.1 closes by a functional
-ECO. Each row gives the failing case, its severity, the change made to the
+ECO, and R3-4, which release 1.2 takes up. The plan review of release 1.2 added
+R4-1 to R4-4, and the review of release 1.1 R4-5. The plan's changes after the
+first 1.2 layout were reviewed again from the requirements and the plan alone,
+which added R5-1 to R5-11. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
@@ -249,4 +252,155 @@ its runs or its run record have been seen to pass.
      - ``make xprop-sim`` with ``XPROP_NETLISTS``; it fails on a routed 1.1
        netlist whose valid register lost its reset
        (``runs/2026-12-24-eco.rst``).
+     - passes
+   * - R3-4
+     - The final layout of release 1.0 holds 5,063 delay cells (HB1 to HB4),
+       about 10% of its cells, for hold. They cost area, routing room at the
+       codebook pins and some power.
+     - medium
+     - Release 1.2 (*Bega-BSE specification*, section Release 1.2): at most
+       2,000 delay cells, with the changes that the breakdown of the first 1.2
+       layout chose.
+     - ``make delay-cells`` (at most 2,000) in ``make signoff``; the counts of
+       the first and final 1.2 layouts in ``runs/2026-12-24-recovery.rst``.
+     - passes
+   * - R4-1
+     - The early macro clock was sized at the slow corner: the 40 ps that the
+       skew limit leaves there are worth about 24 ps at the fast corner, where
+       the hold is padded.
+     - high
+     - The plan states the gain at the fast corner (about 0.6 of the slow
+       figure) and takes the rest from the common path and the data path.
+     - The hold breakdown of the macro inputs and the clock script's insertion
+       and skew at SS and FF, before and after, in
+       ``runs/2026-12-24-recovery.rst``: macro pins 4 to 29 ps before their
+       launch registers at FF without OCV, for 50 ps aimed at SS. The common
+       path was not lengthened: the macros' chains still branch near the root.
+     - passes
+   * - R4-2
+     - The 70 ps of hold padding per macro input was not derived; 15 to 30 ps
+       of it came from a term that the plan did not name.
+     - medium
+     - The need is broken down from the hold reports first (``make
+       hold-breakdown``), and the changes follow the sizes of its terms. The
+       breakdown also showed that only 17% of the delay cells pad macro
+       inputs, and two thirds scan hops.
+     - The breakdown tables of the first and final 1.2 layouts
+       (``runs/2026-12-24-baseline-1.2.rst``, ``runs/2026-12-24-recovery.rst``).
+     - passes
+   * - R4-3
+     - The area target of 7,750 um2 was out of reach of the planned cuts,
+       since threshold recovery saves no area.
+     - medium
+     - The target is 7,900 um2, held by a goal of the sign-off configuration.
+     - ``[[goal]] cell_area_um2`` in ``signoff/bega_bse.toml``.
+     - passes
+   * - R4-4
+     - A power target on the total would be met or missed by the macros'
+       typical-only models, whose clock-pin energy is most of the 45.2 mW.
+     - medium
+     - The target is on the cells' power, set from the cuts that the first 1.2
+       layout's report by group names; the macros' share is reported apart as
+       an estimate.
+     - ``make cell-power`` and the ``cell_power_mw`` goal; the reports by group
+       of the first and final 1.2 layouts.
+     - passes
+   * - R4-5
+     - The 1.1 ECO's run record quoted the layout tool's own intake messages,
+       which belong in ``tools/``.
+     - low
+     - The record describes the netlist intake in plain terms and points to
+       ``tools/README.rst``.
+     - A search of the project outside ``tools/`` for the four tools' names
+       and messages (``runs/2026-12-24-recovery.rst``).
+     - passes
+   * - R5-1
+     - A hold margin set from the worst flow and sign-off endpoints alone can
+       miss an endpoint whose own difference is larger, in either mode or
+       corner.
+     - high
+     - The margin comes from the largest difference endpoint by endpoint, for
+       every endpoint under 30 ps at sign-off, both modes and corners, by
+       class (5.7 ps; margin 6 ps), and is checked again on the final layout.
+     - The comparisons in ``runs/2026-12-24-baseline-1.2.rst`` and
+       ``runs/2026-12-24-recovery.rst``.
+     - passes
+   * - R5-2
+     - A gate enable that decodes the port's user, not the vector's effective
+       user, leaves a block shut when an occasion end falls inside another
+       user's PRB, and the table keeps a stale entry.
+     - medium
+     - The enable decodes ``held.user`` and the configured user, as the next
+       state does.
+     - The locked bench (``test=occasions``, ``test=sweeps``, ``test=framing``)
+       and the mutants on the 1.2 RTL. The locked bench cannot take a new
+       directed test or an assertion on the closed gate; none was added.
+     - passes
+   * - R5-3
+     - HB4 everywhere costs setup and area on ends that need little hold.
+     - medium
+     - The repair takes the smallest delay cell that covers an end (HB1 to
+       HB4, RVT); plain buffers are barred only so that every padding cell is
+       counted.
+     - Delay cells by size and setup slack in ``runs/2026-12-24-recovery.rst``.
+     - passes
+   * - R5-4
+     - The 7,900 um2 target did not follow from the plan's figures if the
+       removed delay cells were mostly HB1.
+     - medium
+     - The recovery record derives the area from the layouts: delay cells,
+       the scan-enable tree and the RTL change, with their sizes.
+     - ``runs/2026-12-24-recovery.rst`` and the ``cell_area_um2`` goal.
+     - passes
+   * - R5-5
+     - Threshold recovery could use up the correlation margin or slow clock
+       buffers, which no slack shows.
+     - medium
+     - The clock network stays; recovery keeps 5 ps of setup in the flow's
+       timing, which ran 15 ps below the sign-off's on the first 1.2 layout;
+       the clock script runs after it.
+     - The sign-off's setup slack and the clock report of the final layout.
+     - passes
+   * - R5-6
+     - A clock-path slew check at the typical corner against 68 ps would pass
+       a register clock pin over the 60 ps that the sign-off holds.
+     - low
+     - No own check takes this role: the sign-off measures the register clock
+       pins against 60 ps at the typical corner, and the clock script keeps its
+       68 ps bound on every tree pin at the slow corner only.
+     - The sign-off's clocks check.
+     - passes
+   * - R5-7
+     - Removing delay cells raises the SLVT share.
+     - low
+     - The cell report holds the share against 32% of the new count.
+     - ``make cell-report`` in ``make signoff``.
+     - passes
+   * - R5-8
+     - The plan did not say that the chains are reordered before the hold
+       repair, nor that their lengths stay.
+     - low
+     - Tree, then chain order, then hold repair; each chain keeps its flops,
+       ports, first and last flop.
+     - ``make scan-sim`` on the routed netlist with ``4_cts.chains``.
+     - passes
+   * - R5-9
+     - The targets said that most delay cells stand ahead of the macros, which
+       the breakdown contradicts.
+     - low
+     - The plan's text follows the breakdown.
+     - *Bega-BSE specification*, section Release 1.2.
+     - passes
+   * - R5-10
+     - The 3,556 ungated ingest flops are not all table flops, so the cut was
+       overstated.
+     - low
+     - The cut counts the 3,520 table flops only (3.90 mW named).
+     - The power reports by group in the run records.
+     - passes
+   * - R5-11
+     - The Clocking and Reset sections still said that the table is not gated.
+     - low
+     - Both sections describe the table's gates.
+     - *Bega-BSE specification*, sections Clocking and Reset.
      - passes

@@ -7,9 +7,38 @@ radio unit chip, which places two instances, one for each polarization. This
 note gives what you need to place, clock, feed, time and test the macro at the
 chip level. The ports and the stream protocols are in *Bega-BSE interface*, and
 the timing plan in *Bega-BSE specification*, section Timing plan. The figures
-below are those of release 1.0, from the layout that ``make final`` builds and
-the runs that ``runs/2026-12-24-release.rst`` records, unless a figure is marked
-as release 1.1.
+below are those of release 1.2, from the layout that ``make final`` builds and
+the runs that ``runs/2026-12-24-recovery.rst`` records, unless a figure is
+marked as another release.
+
+Changes in release 1.2
+======================
+
+Release 1.2 is a new layout of the release 1.1 function, for area and power.
+For the chip nothing changes at the boundary: ports, pins, pin order, outline,
+power pins and the LEF in ``views/`` are those of releases 1.0 and 1.1, byte
+for byte, and so are the port budgets and the reset behaviour.
+
+- **Timing models.** ``views/bega_bse_ss.lib`` and ``views/bega_bse_ff.lib``
+  are new; use them in place of those of release 1.1. The arcs are the same
+  and their values move by a few ps: at SS, for example, ``s_axis_tready`` is
+  out about 395 ps and ``m_axis_tdata`` about 405 ps after the edge at
+  ``clk`` (390 and 440 ps in release 1.1).
+- **Power.** On the sustained workload at the typical corner the macro takes
+  39.2 mW, against 45.2 mW in release 1.1: 10.9 mW in the cells (16.9 mW
+  before) and 28.3 mW in the seven macros, which is an estimate, as before.
+  Most of the cut comes from clock gates on the per-user table, which holds
+  its value in almost every cycle, and from the clock tree behind them. The
+  static IR drop at the feed points below is 1.10% on VDD and 1.01% on VSS.
+- **Clock.** The macro clock pins now come before the registers inside the
+  macro (see Clock): at 224.7 to 249.0 ps at SS, against 254.8 to 286.4 ps
+  at the registers. The insertion delay that the chip balances against is the
+  registers', 255 to 286 ps at SS; the skew over registers and macro pins is
+  61.6 ps, within the 80 ps of the plan. The tree has the same root at the
+  north pin.
+- **Inside.** 1,613 delay cells instead of 5,063 in release 1.0, 7,887 um2 of
+  cells instead of 8,153 um2, and 74% of the cells in RVT. The scan chains are
+  the same 16 chains of 741 or 742 flops, in a new order (see Test).
 
 Changes in release 1.1
 ======================
@@ -44,8 +73,7 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from the final
 database. The abstract and the two timing models are also committed in
 ``views/``, and the sign-off compares them with each rebuild. The LEF is that
-of releases 1.0 and 1.1. Until release 1.2 renews them, the Liberty models in
-``views/`` are those of release 1.1.
+of every release; the timing models are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +153,10 @@ corner.
      - 14.96, 47.36, 79.76, 112.16
      - 24, 72, 120, 168
 
-With these feed points the macro's own static drop at the workload's power is
-8.96 mV (1.28% of 0.7 V) on VDD and 7.52 mV (1.07%) on VSS, so the chip's grid
-must bring its own drop to those points within the rest of the 2% limit.
+With these feed points the macro's own static drop at the workload's power
+(39.2 mW) is 7.68 mV (1.10% of 0.7 V) on VDD and 7.09 mV (1.01%) on VSS, so the
+chip's grid must bring its own drop to those points within the rest of the 2%
+limit.
 Feeding the macro at more points, or at every strap, lowers its own drop. The
 macro powers in the analysis are 2.0 mW for each codebook macro, 0.6 mW for
 the occasion-sum register file and 0.3 mW for each filtered-power macro.
@@ -138,7 +167,10 @@ Clock
 ``clk`` is the only functional clock. The macro's tree reaches every register
 and all eight macro clock pins from the north pin, so the chip sees one
 insertion delay to balance against the neighbours that share the clock without
-synchronizers. Every edge of the tree is within 68 ps at the slow corner.
+synchronizers. Every edge of the tree is within 68 ps at the slow corner. The
+macro clock pins are tapped early on purpose: the macros' 50 ps input hold then
+needs fewer delay cells, and the macros' outputs, whose setup has room, take
+the difference.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +180,17 @@ synchronizers. Every edge of the tree is within 68 ps at the slow corner.
      - Macro clock pins
      - Skew
    * - SS
-     - 241.1 to 276.4 ps
-     - 250.5 to 272.9 ps
-     - 35.3 ps
+     - 254.8 to 286.4 ps
+     - 224.7 to 249.0 ps
+     - 61.6 ps
    * - TT
-     - 178.9 to 204.5 ps
-     - 186.2 to 202.5 ps
-     - 25.6 ps
+     - 187.6 to 212.2 ps
+     - 168.3 to 185.2 ps
+     - 43.9 ps
    * - FF
-     - 144.0 to 164.6 ps
-     - 149.7 to 163.6 ps
-     - 20.7 ps
+     - 149.4 to 170.3 ps
+     - 136.4 to 149.4 ps
+     - 33.9 ps
 
 The ranges come from the project's clock script on the final layout. The
 Liberty models give the same tree as ``min_clock_tree_path`` and
@@ -199,8 +231,8 @@ macro needs at each pin, against ``clk`` at the macro's pin and with its own
 tree inside: a setup and a hold constraint for each input, and a clock to
 output delay for each output, as tables over the input slew and the load. Your
 timing of the paths to and from the macro then shows whether the chip keeps
-to the budgets. At SS, for example, ``s_axis_tready`` is out about 400 ps and
-``m_axis_tdata`` about 440 ps after the edge at ``clk``, both with the macro's
+to the budgets. At SS, for example, ``s_axis_tready`` is out about 395 ps and
+``m_axis_tdata`` about 405 ps after the edge at ``clk``, both with the macro's
 tree. The models cover the func mode only, leave out the 5% derates, which the
 chip applies itself, and were written from constraints without the driving
 cell of the clock port, so no arc counts a driver twice. Time them with
@@ -233,7 +265,9 @@ at every flop. ``scan_en`` is not registered: it reaches every scan flop and,
 as test enable, every clock gate through a buffer tree. Shift at up to
 100 MHz with ``scan_en`` high, and capture with ``scan_en`` low at the
 functional clock. The macros are not in the chains. The layout flow writes the
-order of each chain to ``build/layout/3_place.chains``. Connect the 16 inputs
+order of each chain to ``build/layout/4_cts.chains``: the chains are stitched
+by location after placement and ordered again by clock leaf once the tree is
+built (release 1.2), which changes the order but not the flops of a chain. Connect the 16 inputs
 and outputs to your test controller as 16 chains, or join them in series in
 the order of their index.
 

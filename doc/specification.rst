@@ -1068,3 +1068,49 @@ left under the hold margin is padded on the extracted routes. The flops are LVT,
 RVT flop takes about 3 to 7% less clock-pin energy at the typical corner
 (library, clock slew 10 to 40 ps), so this also cuts register power; leakage
 at the typical corner is too small to count.
+
+Clock plan and figures of release 1.2
+-------------------------------------
+
+*Clock plan.* The tree is built for the registers as before (BUFx12, M5
+wires, skew bound of 50 ps). Each of the eight macro clock pins then hangs on a
+buffer chain of its own that branches from the ungated tree one to two stages
+ahead of an aim 50 ps before the registers' mean arrival at the slow corner.
+The limits stay those of the clock script over registers and macro pins at
+the slow corner: 350 ps of insertion and 80 ps of skew. The final layout has
+the registers at 254.8 to 286.4 ps and the macro pins at 224.7 to 249.0 ps
+(61.6 ps of skew, 286.4 ps of insertion); at the fast corner 149.4 to 170.3 and
+136.4 to 149.4 ps. Without OCV the macro pins arrive 4 to 29 ps before their
+launch registers at the fast corner, where they came 0 to 17 ps after them in
+the first 1.2 layout: the 50 ps at the slow corner are worth about 30 ps of
+hold at the fast one.
+
+*Hold at a macro input.* At the fast corner, func mode, the check is met when
+launch clock + clock-to-output + logic + wire + padding is at least capture
+clock + 50 ps (the macro's hold, typical-only view) + 8 ps (uncertainty) -
+common-path credit. In the first 1.2 layout the capture clock came 22 to 35 ps
+after the launch clock (OCV included), the credit was 6 to 18 ps, the LVT
+launch register gave about 30 ps and logic and wire 7 to 50 ps, so the padding
+averaged 44.4 ps over the 904 timed inputs (886 delay cells) and the slack
+39.1 ps. In the final layout the capture clock comes up to 9 ps before to 15 ps
+after the launch clock, the RVT launch registers give about 40 ps, and the
+padding averages 18.1 ps (505 delay cells), with a worst slack of 14.7 ps at
+the sign-off's parasitics. The 64 mask inputs of the occasion-sum macro are
+tied and have no check.
+
+*Hold elsewhere.* Scan hops and register inputs need a few ps at most where
+launch and capture share a leaf of the tree. With the chains ordered by leaf,
+the margin at 6 ps and RVT before any padding, the final layout has 463 delay
+cells on scan hops and 663 on register inputs (3,156 and 719 in the first 1.2
+layout), 481 at macro inputs and 6 shared; 1,613 in all.
+
+*Power.* On the sustained workload at the typical corner the cells take
+10.854 mW against 16.959 mW in the first 1.2 layout. The registers fell from
+8.504 to 4.087 mW and the clock tree from 3.828 to 2.232 mW, both from the
+table's gates (the table's 3,520 flops and the tree to them now clock only
+when a block is open); the delay cells from 0.154 to 0.096 mW; combinational
+logic stayed at 4.44 mW; leakage fell from 0.065 to 0.047 mW with 74% of the
+cells in RVT. The target, 12.97 mW, was the first layout's figure less the two
+cuts that its report named (3.90 mW for the table's flops, 0.08 mW for the
+delay cells); the tree behind the new gates was not counted in it. The macros'
+28.3 mW is unchanged and remains an estimate.

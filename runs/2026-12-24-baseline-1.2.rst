@@ -141,7 +141,7 @@ Flow timing against the sign-off's, endpoint by endpoint
 --------------------------------------------------------
 
 The hold repair margin may come down only as far as the flow's timing and the sign-off's differ.
-The final database was read in laypnr sessions of one corner each (func and shift constraints,
+The final database was read in layout-tool sessions of one corner each (func and shift constraints,
 extracted parasitics), and the hold slack of every endpoint compared with the sign-off's per
 endpoint figures (``timing/MODE/CORNER/sta.tsv`` of the run above), for the endpoints under 30 ps
 at sign-off:

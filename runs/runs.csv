@@ -28,3 +28,8 @@ release_1_0,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff
 release_1_0_lock,2026-12-24,8df093f,signoff,0.0,0.0,8.6,0,0,14439,51810,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits, empty HOME: SIGNOFF PASS, 30 passed, lock included; own scripts pass; same figures as release_1_0; 30 min 25 s"
 eco_1_1,2026-12-24,fc47fee,signoff,0.0,0.0,8.6,0,0,14439,51811,"signoff run signoff/bega_bse_eco.toml --record on the ECO layout: SIGNOFF PASS, 30 passed; frozen: 3 cells added, 2 removed, 0 moved, 9 nets rerouted; worst scan_en shift slack +7486 ps setup (SS), +52.3 ps hold (FF); 25 min 44 s"
 release_1_1,2026-12-24,a4aa925,signoff,0.0,0.0,8.6,0,0,14439,51811,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits, empty HOME: SIGNOFF PASS for bega_bse (30 passed) and bega_bse_eco (31 passed, frozen and goals met); 12 own-script parts pass; 55 min 35 s"
+baseline_1_2,2026-12-24,e964ebc,signoff,0.0,0.0,8.8,0,0,14407,51381,"folded 1.1 sources through the 1.0 flow, outline and pins kept: SIGNOFF FAIL only on rebuilt (1.1 Liberty) and record (wire length +2.3%); setup +37.1 ps; 4724 delay cells; cells 16.959 mW of 45.312 mW; 24 min 25 s"
+recovery_run3,2026-12-24,before a9c24ff,final,0.0,0.0,-0.9,0,0,14243,48783,"flow timing; margin 6 ps, chains by clock leaf, macro clock 50 ps early, table gated: 2149 delay cells, 7958.4 um2 of cells, setup +22.2 ps"
+recovery_run4,2026-12-24,before d14e1b0,final,0.0,0.0,-1.6,0,0,14202,48323,"flow timing; no hold repair at the tree stage, 48 scan-enable pins per buffer: 2029 delay cells, 7917.1 um2"
+recovery_run11,2026-12-24,7b3e10f,signoff,0.0,0.0,7.4,0,0,14182,48078,"96 scan-enable pins per buffer, recovery after routing: 1927 delay cells, 7897.4 um2, cells 10.768 mW; SIGNOFF FAIL electrical: scan-enable pin slew 454 ps over 320 ps"
+recovery_run18,2026-12-24,d14e1b0,signoff,0.0,0.0,8.6,0,0,14172,47877,"candidate: RVT before hold repair, 48 pins per buffer; --record run SIGNOFF PASS 29 passed; 1613 delay cells, 7886.9 um2, cells 10.854 mW of 39.194 mW, setup +19.5 ps; 24 min"
