@@ -33,3 +33,4 @@ recovery_run3,2026-12-24,before a9c24ff,final,0.0,0.0,-0.9,0,0,14243,48783,"flow
 recovery_run4,2026-12-24,before d14e1b0,final,0.0,0.0,-1.6,0,0,14202,48323,"flow timing; no hold repair at the tree stage, 48 scan-enable pins per buffer: 2029 delay cells, 7917.1 um2"
 recovery_run11,2026-12-24,7b3e10f,signoff,0.0,0.0,7.4,0,0,14182,48078,"96 scan-enable pins per buffer, recovery after routing: 1927 delay cells, 7897.4 um2, cells 10.768 mW; SIGNOFF FAIL electrical: scan-enable pin slew 454 ps over 320 ps"
 recovery_run18,2026-12-24,d14e1b0,signoff,0.0,0.0,8.6,0,0,14172,47877,"candidate: RVT before hold repair, 48 pins per buffer; --record run SIGNOFF PASS 29 passed; 1613 delay cells, 7886.9 um2, cells 10.854 mW of 39.194 mW, setup +19.5 ps; 24 min"
+release_1_2,2026-12-24,3827b01,signoff,0.0,0.0,8.6,0,0,14172,47877,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS, 30 passed, goals and record included; 8 own-script parts pass; final DEF equal to the candidate's; 28 min 56 s"
