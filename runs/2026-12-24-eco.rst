@@ -213,7 +213,7 @@ Checks seen to fail
 Own checks on the ECO's layout
 ==============================
 
-Run one by one on the ECO's layout in this session: scan shift (16 chains of
+Run one by one on the ECO's layout before the release run: scan shift (16 chains of
 741 to 742 flops, 12,132 bits compared), four-state reset (RTL, synthesized and
 routed netlists), cell report (57.0% utilization, 6 of 6 passed) and the clock
 report (every tree pin within 68 ps in both modes at SS, TT and FF), and the
