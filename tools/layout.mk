@@ -11,6 +11,7 @@ define run_layout
 	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
 	LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	$(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log $(2) \
 	  > $(LAYOUT_DIR)/$(1).out 2>&1; \
@@ -23,6 +24,7 @@ define run_layout
 endef
 
 LAYOUT_TOOL_INPUTS := tools/layout.mk tools/layout_hooks.tcl
+SHIFT_SDC ?= flow/constraints/bega_bse.shift.sdc
 
 # $(call run_clock_report,STAGE): check the clock tree of one stage in each mode, one corner a session
 CLOCK_MODES ?= func shift
@@ -32,7 +34,8 @@ define run_clock_report
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
-	    LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$$mode.sdc) \
+	    LAYOUT_SDC=$$(case $$mode in (func) echo $(abspath $(FUNC_SDC));; (*) echo $(abspath $(SHIFT_SDC));; esac) \
+	    $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	    LAYOUT_CORNERS=$$corner CLOCK_MODE=$$mode \
 	    CLOCK_LAYOUT=$(abspath $(LAYOUT_DIR)/$(1).odb) \
 	    LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \

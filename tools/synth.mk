@@ -4,6 +4,7 @@ SYNTH_DIR ?= build/synth
 COLUMNS ?= 2
 DESIGN_JSON ?= design.json
 PLACE_NETLIST ?= build/layout/3_place.v
+SYNTH_SDC ?= flow/constraints/bega_bse.func.sdc
 EQCHECK_WALL ?= 1800
 
 SYNTH_NETLIST ?= $(SYNTH_DIR)/bega_bse.synth.v
@@ -15,7 +16,7 @@ SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 synth: $(SYNTH_NETLIST)
 
 # Rebuild when the content of a source or COLUMNS changes, not its date
-SYNTH_INPUTS := $(SYNTH_SOURCES) $(wildcard $(addsuffix /*.svh,$(SYNTH_INCLUDES))) $(DESIGN_JSON) tools/synth.tcl flow/constraints/bega_bse.func.sdc
+SYNTH_INPUTS := $(SYNTH_SOURCES) $(wildcard $(addsuffix /*.svh,$(SYNTH_INCLUDES))) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC)
 
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_DIR)
@@ -25,7 +26,7 @@ $(SYNTH_DIR)/synth.inputs: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no sources in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl -out $(SYNTH_DIR) -columns $(COLUMNS) \
+	gatesyn tools/synth.tcl -out $(SYNTH_DIR) -columns $(COLUMNS) -sdc $(SYNTH_SDC) \
 	  $(addprefix -include ,$(SYNTH_INCLUDES)) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h '^synth:\|^Note: \[FLOW-040\]' $(SYNTH_DIR)/synth.log

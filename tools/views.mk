@@ -9,7 +9,9 @@ LAYOUT_THREADS ?= 8
 LAYOUT_TOOL ?= laypnr
 VIEWS_DIR ?= build/views
 SHIFT_SDC ?= flow/constraints/bega_bse.shift.sdc
-VIEWS_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/setup.tcl flow/config.tcl \
+VIEW_NAME ?= bega_bse
+SETTINGS_FILES ?= flow/config.tcl
+VIEWS_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/views.tcl flow/setup.tcl $(SETTINGS_FILES) \
   flow/scan.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/views.mk tools/layout_hooks.tcl
 
 # $(call run_views,SESSION,CORNER,MODE,SETTINGS): write some views of one corner and mode in a session of its own
@@ -18,7 +20,8 @@ define run_views
 	@echo "== views: $(1), $(2) corner, $(3) mode"
 	@start=$$(date +%s); \
 	LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
-	LAYOUT_SDC=$(abspath flow/constraints/bega_bse.$(3).sdc) \
+	LAYOUT_SDC=$(abspath $(if $(filter func,$(3)),$(FUNC_SDC),$(SHIFT_SDC))) \
+	$(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	LAYOUT_CORNERS=$(2) VIEWS_MODE=$(3) \
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(4) \
 	LAYOUT_TOOL_HOOKS=$(abspath tools/layout_hooks.tcl) \
@@ -38,10 +41,10 @@ $(VIEWS_DIR)/views.inputs: $(VIEWS_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== views: inputs changed"; fi
 
 # The slow session also writes the views that do not depend on the corner
-$(VIEWS_DIR)/bega_bse_ss.lib $(VIEWS_DIR)/bega_bse.lef $(VIEWS_DIR)/bega_bse.v &: $(VIEWS_DIR)/views.inputs
+$(VIEWS_DIR)/$(VIEW_NAME)_ss.lib $(VIEWS_DIR)/bega_bse.lef $(VIEWS_DIR)/bega_bse.v &: $(VIEWS_DIR)/views.inputs
 	$(call run_views,slow,slow,func)
 
-$(VIEWS_DIR)/bega_bse_ff.lib: $(VIEWS_DIR)/views.inputs
+$(VIEWS_DIR)/$(VIEW_NAME)_ff.lib: $(VIEWS_DIR)/views.inputs
 	$(call run_views,fast,fast,func,VIEWS_LIBERTY_ONLY=1)
 
 $(VIEWS_DIR)/bega_bse.%.sdc: $(VIEWS_DIR)/views.inputs
@@ -57,5 +60,5 @@ $(VIEWS_DIR)/bega_bse.spef: $(LAYOUT_DIR)/6_final.spef
 
 FORCE:
 
-views: $(addprefix $(VIEWS_DIR)/bega_bse,.lef _ss.lib _ff.lib .v .func.sdc .shift.sdc .gds .spef)
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(addprefix bega_bse,.lef .v .func.sdc .shift.sdc .gds .spef))
 	@ls -l $^
