@@ -1,13 +1,41 @@
 # Bega-BSE build
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+
+.PHONY: all ci ci-level signoff-level layout-checksum synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown FORCE
 
-SYNTH_NETLIST ?= build/synth/bega_bse.synth.v
+# Levels
+# bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF.
+LEVELS := bega_bse bega_bse_fast
+LEVEL ?= bega_bse
+ifeq ($(LEVEL),bega_bse)
+BUILD_DIR := build
+DESIGN_JSON := design.json
 FUNC_SDC := flow/constraints/bega_bse.func.sdc
-LAYOUT_DIR := build/layout
+LEVEL_SETTINGS :=
+else ifeq ($(LEVEL),bega_bse_fast)
+BUILD_DIR := build/fast
+DESIGN_JSON := designs/bega_bse_fast.json
+FUNC_SDC := flow/constraints/bega_bse_fast.func.sdc
+LEVEL_SETTINGS := flow/config_fast.tcl
+else
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+SHIFT_SDC := flow/constraints/bega_bse.shift.sdc
+VIEW_NAME := $(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_DIR := build/signoff/$(LEVEL)
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_SDC := $(FUNC_SDC)
+SYNTH_NETLIST := $(SYNTH_DIR)/bega_bse.synth.v
+LAYOUT_DIR := $(BUILD_DIR)/layout
+PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
+VIEWS_DIR := $(BUILD_DIR)/views
+CHECKS_DIR := $(BUILD_DIR)/checks
+REPORTS_DIR := $(BUILD_DIR)/reports
+SETTINGS_FILES := flow/config.tcl $(LEVEL_SETTINGS)
 PYTHON ?= python3
 
 all: place
@@ -23,7 +51,7 @@ endif
 # Layout
 include tools/layout.mk
 
-LAYOUT_COMMON := flow/config.tcl flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_TOOL_INPUTS)
+LAYOUT_COMMON := $(SETTINGS_FILES) flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl views/bega_bse.lef $(LAYOUT_COMMON)
 PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb flow/place.tcl $(LAYOUT_COMMON)
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
@@ -116,26 +144,33 @@ clock_report:
 	$(call run_clock_report,$(CLOCK_STAGE))
 
 # Continuous integration
-# The function checks, the flow through placement with its targets, the placed netlist's proof and the early
-# sign-off.
-SIGNOFF_CONFIG := signoff/bega_bse.toml
+# The model, then for each level the function checks, the flow through placement with its targets, the placed
+# netlist's proof and the early sign-off. Both levels share the RTL and the bench, so the mutants run once.
 CI_JOBS ?= 8
+ifeq ($(LEVEL),bega_bse)
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+else
+FUNCTION_CHECKS ?= lock,design,bench
+endif
 
-ci: model-test signoff-function place check_floorplan equiv-place signoff-early
+ci: model-test
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
+
+ci-level: signoff-function place check_floorplan equiv-place signoff-early
 
 model-test:
 	$(PYTHON) model/test_model.py
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/$(LEVEL)_function
 
 signoff-early: $(LAYOUT_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(CI_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(CI_JOBS) --out build/signoff/$(LEVEL)_early
 
 # Scan shift and four-state simulations
 include tools/checks.mk
 
-# Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in build/views
+# Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in the level's views folder
 include tools/views.mk
 
 # Cell count, SLVT share and utilization of saved layouts
@@ -144,36 +179,67 @@ CELL_REPORT_DIR ?= $(LAYOUT_DIR)
 cell-report:
 	@status=0; \
 	for stage in $(CELL_REPORT_STAGES); do \
-	  $(PYTHON) flow/scripts/cell_report.py $(CELL_REPORT_DIR)/$$stage.def --config flow/config.tcl || status=1; \
+	  $(PYTHON) flow/scripts/cell_report.py $(CELL_REPORT_DIR)/$$stage.def $(addprefix --config ,$(SETTINGS_FILES)) \
+	    || status=1; \
 	done; \
 	exit $$status
 
 # Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
-# Each part runs even when an earlier one fails, and make fails if any did. SIGNOFF_FLAGS=--release runs the
-# release bars.
+# The levels run one after the other. Each part runs even when an earlier one fails, and make fails if any did.
+# SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-signoff: final views
+ifeq ($(LEVEL),bega_bse)
+LEVEL_PARTS := cell-power layout-checksum
+else
+LEVEL_PARTS := cell-power
+endif
+
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== sign-off of $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: final views
 	@status=0; summary=""; start=$$(date +%s); \
 	part() { name=$$1; shift; if "$$@"; then summary="$$summary|PASS $$name"; else status=1; summary="$$summary|FAIL $$name"; fi; }; \
-	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out build/signoff/bega_bse; \
-	part "scan shift" $(MAKE) --no-print-directory scan-sim; \
-	part "four-state reset" $(MAKE) --no-print-directory xprop-sim \
+	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out $(SIGNOFF_DIR); \
+	part "scan shift" $(MAKE) --no-print-directory scan-sim LEVEL=$(LEVEL); \
+	part "four-state reset" $(MAKE) --no-print-directory xprop-sim LEVEL=$(LEVEL) \
 	  XPROP_NETLISTS="$(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v"; \
-	part "cell report" $(MAKE) --no-print-directory cell-report CELL_REPORT_STAGES=6_final; \
-	part "clock report" $(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final; \
-	part "fixed paths" $(MAKE) --no-print-directory fixed-paths; \
-	part "delay cells" $(MAKE) --no-print-directory delay-cells; \
-	part "cell power" $(MAKE) --no-print-directory cell-power; \
-	echo "Sign-off summary, $$(( $$(date +%s) - start )) s after the views:"; \
+	part "cell report" $(MAKE) --no-print-directory cell-report LEVEL=$(LEVEL) CELL_REPORT_STAGES=6_final; \
+	part "clock report" $(MAKE) --no-print-directory clock_report LEVEL=$(LEVEL) CLOCK_STAGE=6_final; \
+	part "fixed paths" $(MAKE) --no-print-directory fixed-paths LEVEL=$(LEVEL); \
+	part "delay cells" $(MAKE) --no-print-directory delay-cells LEVEL=$(LEVEL); \
+	for target in $(LEVEL_PARTS); do \
+	  part "$$target" $(MAKE) --no-print-directory $$target LEVEL=$(LEVEL); \
+	done; \
+	echo "Sign-off summary of $(LEVEL), $$(( $$(date +%s) - start )) s after the views:"; \
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
+
+# The 1.0 GHz grade's final layout against the checksum of its release
+# A landing that changes that layout on purpose renews the checksum with the views and the record.
+LAYOUT_CHECKSUM ?= views/bega_bse.def.sha256
+CHECKSUM_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+layout-checksum:
+	@test -f $(CHECKSUM_DEF) || { echo "Layout checksum: FAIL, $(CHECKSUM_DEF) is missing"; exit 1; }
+	@expected=$$(cut -d' ' -f1 $(LAYOUT_CHECKSUM)); actual=$$(sha256sum < $(CHECKSUM_DEF) | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then \
+	  echo "Layout checksum: PASS, $(CHECKSUM_DEF) is the released layout ($$(echo $$actual | cut -c1-16))"; \
+	else \
+	  echo "Layout checksum: FAIL, $(CHECKSUM_DEF) has sha256 $$actual, the released layout $$expected"; exit 1; \
+	fi
 
 # Fixed paths of the specification on the final layout, with the sign-off's parasitics
 # No prerequisite: the SPEF comes from the sign-off run, and a layout remade here would not match it.
 FIXED_DEF ?= $(LAYOUT_DIR)/6_final.def
-FIXED_SPEF ?= build/signoff/bega_bse/parasitics/SS.spef
-FIXED_RESULTS ?= build/checks/fixed_paths
-FIXED_SHIFT_SDC ?= flow/constraints/bega_bse.shift.sdc
+FIXED_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+FIXED_RESULTS ?= $(CHECKS_DIR)/fixed_paths
+FIXED_SHIFT_SDC ?= $(SHIFT_SDC)
 
 fixed-paths:
 	@mkdir -p $(FIXED_RESULTS)
@@ -195,7 +261,6 @@ DELAY_CELL_MAX ?= 2000
 DELAY_DEF ?= $(LAYOUT_DIR)/6_final.def
 REPORT_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-REPORTS_DIR ?= build/reports
 
 delay-cells:
 	@mkdir -p $(REPORTS_DIR)
@@ -207,17 +272,20 @@ delay_cell_image:
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(REPORT_LEFS) --out $(DELAY_IMAGE)
 
 # The cells' power on the workload at the typical corner, by group and kind, from the sign-off run's power report
-# The target is the first 1.2 layout's 16.959 mW less the cuts that its report names (runs/2026-12-24-baseline.rst).
+# The 1.0 GHz target is the first 1.2 layout's 16.959 mW less the cuts that its report names
+# (runs/2026-12-24-baseline-1.2.rst). The 1.1 GHz grade's power has no limit and is only reported.
+ifeq ($(LEVEL),bega_bse)
 CELL_POWER_TARGET ?= 12.97
-POWER_INSTANCES ?= build/signoff/bega_bse/power/instances.tsv
+endif
+POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
 
 cell-power:
 	@mkdir -p $(REPORTS_DIR)
 	$(PYTHON) flow/scripts/power_groups.py --instances $(POWER_INSTANCES) --def $(DELAY_DEF) \
-	  --target-mw $(CELL_POWER_TARGET) --out $(REPORTS_DIR)/power_groups.tsv
+	  $(if $(CELL_POWER_TARGET),--target-mw $(CELL_POWER_TARGET)) --out $(REPORTS_DIR)/power_groups.tsv
 
 # Hold at the macro inputs at the fast corner, term by term, on the sign-off run's parasitics
-HOLD_SIGNOFF ?= build/signoff/bega_bse
+HOLD_SIGNOFF ?= $(SIGNOFF_DIR)
 
 hold-breakdown:
 	@mkdir -p $(REPORTS_DIR)/hold
@@ -231,7 +299,7 @@ hold-breakdown:
 # Floorplan and scan targets of the placed design
 check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	$(PYTHON) flow/scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_floorplan.def \
-	  --placed $(LAYOUT_DIR)/3_place.def --config flow/config.tcl
+	  --placed $(LAYOUT_DIR)/3_place.def $(addprefix --config ,$(SETTINGS_FILES))
 
 # Picture of the placement
 place_image: $(LAYOUT_DIR)/place.png

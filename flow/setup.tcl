@@ -2,6 +2,11 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+
+# Read the settings of another level over these
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 source $flow_dir/scan.tcl
 set results_dir $::env(LAYOUT_RESULTS)
 set sdc_file $::env(LAYOUT_SDC)

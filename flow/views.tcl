@@ -2,6 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set views_dir $::env(VIEWS_DIR)
+if {![info exists view_name]} {
+  set view_name $design_name
+}
 file mkdir $views_dir/work
 
 # Load one corner in each session
@@ -66,9 +69,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
-set library $views_dir/${design_name}_$process.lib
-write_timing_model -scene $corner -library_name ${design_name}_$process -cell_name $design_name $library
-retitle $library "/* bega_bse timing model, $corner corner, func mode, written by make views (flow/views.tcl) */"
+set library $views_dir/${view_name}_$process.lib
+write_timing_model -scene $corner -library_name ${view_name}_$process -cell_name $design_name $library
+retitle $library "/* $view_name timing model, $corner corner, func mode, written by make views (flow/views.tcl) */"
 puts "Views: wrote $library"
 
 # Write the abstract and the netlist, which hold for every corner

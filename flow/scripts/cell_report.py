@@ -90,20 +90,22 @@ def matches(name, patterns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="DEF of a placed, routed or final layout")
-    parser.add_argument("--config", required=True, help="layout settings")
+    parser.add_argument("--config", required=True, action="append", help="layout settings, later files over earlier ones")
     parser.add_argument("--lef", action="append",
                         help="LEF file or folder of LEF files (default: the kit's lef folder)")
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="largest SLVT share of the cells, in percent")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config):
+    for path in [args.def_file] + args.config:
         if not os.path.isfile(path):
             print(f"CELL REPORT FAIL: {path} is missing", flush=True)
             return 1
     lefs = args.lef or [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")]
     masters, sites, lef_count = read_lefs(lefs)
     print(f"cell_report: {len(masters)} masters from {lef_count} LEF files", flush=True)
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
     print(f"cell_report: reading {args.def_file}", flush=True)
     design = read_def(args.def_file)
     dbu = design["dbu"]

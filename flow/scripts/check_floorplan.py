@@ -424,14 +424,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
-    parser.add_argument("--config", required=True, help="layout settings")
+    parser.add_argument("--config", required=True, action="append", help="layout settings, later files over earlier ones")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
     global DBU, ROW_HEIGHT
     print(f"check_floorplan: reading {args.lef}", flush=True)
     masters = read_lefs(args.lef)
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     print(f"check_floorplan: reading {args.floorplan}", flush=True)
     floorplan = read_def(args.floorplan)
     DBU = floorplan["dbu"]

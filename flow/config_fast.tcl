@@ -1,0 +1,4 @@
+# Layout settings of the 1.1 GHz grade
+
+# Design
+set view_name bega_bse_fast
