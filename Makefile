@@ -4,7 +4,7 @@
 
 .PHONY: all ci ci-level signoff-level layout-checksum synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
-  delay-cells delay_cell_image cell-power hold-breakdown FORCE
+  delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
 # Levels
 # bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF.
@@ -191,7 +191,7 @@ SIGNOFF_FLAGS ?=
 ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
 else
-LEVEL_PARTS := cell-power
+LEVEL_PARTS := cell-power slvt-hops
 endif
 
 signoff:
@@ -295,6 +295,37 @@ hold-breakdown:
 	openroad -threads 4 -no_init -no_splash -exit flow/scripts/hold_breakdown.tcl > $(REPORTS_DIR)/hold/hold_breakdown.log 2>&1 \
 	  || { tail -5 $(REPORTS_DIR)/hold/hold_breakdown.log; exit 1; }
 	@tail -1 $(REPORTS_DIR)/hold/hold_breakdown.log
+
+# Hold at the scan hops and macro inputs that SLVT flops launch, at the fast corner on the sign-off's parasitics
+HOPS_RESULTS ?= $(REPORTS_DIR)/slvt_hops
+
+slvt-hops:
+	@mkdir -p $(HOPS_RESULTS)
+	@HOPS_DEF=$(abspath $(DELAY_DEF)) HOPS_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) \
+	HOPS_RESULTS=$(abspath $(HOPS_RESULTS)) $(if $(HOPS_MARGIN),HOPS_MARGIN=$(HOPS_MARGIN)) \
+	LAYOUT_SDC=$(abspath $(FUNC_SDC)) $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/slvt_hops.tcl > $(HOPS_RESULTS)/slvt_hops.log 2>&1; \
+	status=$$?; grep '^SLVT hops' $(HOPS_RESULTS)/slvt_hops.log; \
+	grep -q '^SLVT hops: PASS' $(HOPS_RESULTS)/slvt_hops.log || status=1; \
+	exit $$status
+
+# Setup or hold endpoints of a saved stage by unit and cause, with a histogram of the slack
+CLASS_STAGE ?= 4_cts
+CLASS_DEF ?= $(LAYOUT_DIR)/$(CLASS_STAGE).def
+CLASS_CHECK ?= setup
+CLASS_WINDOW ?= 100
+CLASS_RESULTS ?= $(REPORTS_DIR)/classes_$(CLASS_STAGE)
+
+endpoint-classes:
+	@mkdir -p $(CLASS_RESULTS)
+	@CLASS_LAYOUT=$(abspath $(CLASS_DEF)) CLASS_RESULTS=$(abspath $(CLASS_RESULTS)) CLASS_CHECK=$(CLASS_CHECK) \
+	CLASS_WINDOW=$(CLASS_WINDOW) $(if $(CLASS_SPEF),CLASS_SPEF=$(abspath $(CLASS_SPEF))) \
+	LAYOUT_SDC=$(abspath $(FUNC_SDC)) $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/endpoint_classes.tcl \
+	  > $(CLASS_RESULTS)/endpoint_classes_$(CLASS_CHECK).log 2>&1; status=$$?; \
+	grep '^Endpoint classes' $(CLASS_RESULTS)/endpoint_classes_$(CLASS_CHECK).log; \
+	grep -q '^Endpoint classes: PASS' $(CLASS_RESULTS)/endpoint_classes_$(CLASS_CHECK).log || status=1; \
+	exit $$status
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
