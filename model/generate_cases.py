@@ -20,7 +20,7 @@ DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases")
 RESET_GUARD_BEATS = 16
 
 CASES = ("workload", "occasions", "fullscale", "framing", "reset_beats", "reset_random",
-         "back_to_back", "codebook", "hazards", "sweeps", "ties")
+         "back_to_back", "codebook", "hazards", "sweeps", "ties", "table_blocks")
 
 
 # small arithmetic functions
@@ -1396,6 +1396,112 @@ def case_ties(columns, rng):
     return stimulus, check
 
 
+# every user against the other users of its table block
+
+TABLE_BLOCK_USERS = 8
+
+
+class PointerAtEveryVector(model.BseModel):
+    # One user's pointer takes group + 1 at each of its vectors, not only at the
+    # vector that opens the occasion, so a configuration inside the occasion is lost.
+
+    def __init__(self, columns, user):
+        super().__init__(columns)
+        self.target = user
+
+    def commit_vector(self, packet):
+        user = self.prb_user if self.prb_open else packet["user"]
+        entry = self.table[user]
+        was_open = entry.open
+        group = entry.group
+        super().commit_vector(packet)
+        if user == self.target and was_open:
+            entry.pointer = (group + 1) % self.groups
+
+
+class HasSumOfBlock(model.BseModel):
+    # One user's has-sum bit follows the PRB and occasion ends of every commit to
+    # another user of its block, as if the commit did not decode the user.
+
+    def __init__(self, columns, user):
+        super().__init__(columns)
+        self.target = user
+
+    def follow(self, user, tuser):
+        block = self.target // TABLE_BLOCK_USERS
+        if user == self.target or user // TABLE_BLOCK_USERS != block:
+            return
+        if tuser >> model.PRB_END_BIT & 1 or tuser >> model.OCCASION_END_BIT & 1:
+            self.table[self.target].has_sum = not tuser >> model.OCCASION_END_BIT & 1
+
+    def commit_vector(self, packet):
+        user = self.prb_user if self.prb_open else packet["user"]
+        super().commit_vector(packet)
+        self.follow(user, packet["beats"][7][1])
+
+    def commit_configuration(self, packet):
+        super().commit_configuration(packet)
+        self.follow(packet["user"], packet["beats"][0][1])
+
+
+def run_variant(beats, variant):
+    for beat in beats:
+        if beat.reset_before:
+            variant.reset()
+        variant.beat(beat.tdata, beat.tuser, beat.tlast)
+    return variant
+
+
+def case_table_blocks(columns, rng):
+    stimulus = Stimulus(columns, rng, noise=True)
+    groups = stimulus.groups
+    write_random_codebook(stimulus, rng)
+
+    def vectors(count):
+        return [(rng.randrange(1024), random_samples(rng)) for _ in range(count)]
+
+    # write every occasion sum once
+    for user in range(model.USERS):
+        stimulus.configure(user, rng.randrange(64), rng.randint(0, 3), 4)
+        stimulus.occasion(user, [vectors(1)])
+
+    # configure each user inside its occasion, between commits of another user of its block
+    final_groups = {}
+    for user in range(model.USERS):
+        first = user - user % TABLE_BLOCK_USERS
+        other = first + (user % TABLE_BLOCK_USERS + rng.randint(1, TABLE_BLOCK_USERS - 1)) % TABLE_BLOCK_USERS
+        pointer = rng.randrange(groups)
+        moved = rng.choice([group for group in range(groups) if group != (pointer + 1) % groups])
+        shift = rng.randint(0, 3)
+        stimulus.configure(user, pointer, shift, 4, clear=True)
+        stimulus.prb(user, vectors(2), "prb")
+        stimulus.configure(user, moved, shift, 4)
+        stimulus.occasion(other, [vectors(1)])
+        stimulus.prb(user, vectors(rng.randint(1, 2)), "occasion")
+        stimulus.prb(other, vectors(1), "prb")
+        stimulus.occasion(user, [vectors(1)])
+        stimulus.prb(other, vectors(1), "occasion")
+        final_groups[user] = moved
+
+    def check(result):
+        events = report_events(result)
+        assert len(events) == 5 * model.USERS
+        for user in range(model.USERS):
+            moved = events[model.USERS + 4 * user + 2]
+            assert (moved["user"], moved["group"]) == (user, final_groups[user]), (user, moved["group"])
+        levels = [level for event in events for level in event["levels"]]
+        assert sum(level == 65535 for level in levels) < 0.05 * len(levels)
+
+        # Each fault, in any one user, must change a report.
+        beats = stimulus.beats()
+        for user in range(model.USERS):
+            for fault in (PointerAtEveryVector, HasSumOfBlock):
+                variant = run_variant(beats, fault(columns, user))
+                assert variant.segments != result.segments, (fault.__name__, user)
+
+    return stimulus, check
+
+
 # file output
 
 def stimulus_line(beat):
@@ -1436,6 +1542,7 @@ BUILDERS = {
     "hazards": case_hazards,
     "sweeps": case_sweeps,
     "ties": case_ties,
+    "table_blocks": case_table_blocks,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

@@ -246,6 +246,16 @@ module bse_ingest
       end
     end
 
+    // Check that a closed gate drops no commit
+    // The gated registers hold whenever the enable is low, so a commit that the enable misses would be lost.
+    for (genvar slot = 0; slot < BLOCK_USERS; slot++) begin : g_hold
+      closed_gate_holds: assert property (@(posedge clk)
+        (reset_table_copy[block]
+         || (config_commit && config_user == 6'(FIRST + slot))
+         || (vector_commit && held.user == 6'(FIRST + slot))) |-> block_write)
+        else $error("table block %0d is closed for a commit to user %0d", block, FIRST + slot);
+    end
+
     for (genvar slot = 0; slot < BLOCK_USERS; slot++) begin : g_slot
       assign table_pointer[FIRST + slot] = pointer[slot];
       assign table_group[FIRST + slot] = group[slot];
