@@ -30,6 +30,13 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# The locked testbench takes only its eleven runs and stops at any other name,
+# so the case table_blocks runs in a small bench of its own that replays a case folder.
+[[extra_bench]]
+top = "bega_bse_table_tb"
+files = ["tests/table_blocks_tb.sv", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v"]
+plusargs = ["+test=table_blocks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
