@@ -347,8 +347,14 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
 
 # Picture of the routed layout for the README, committed with this rule as its generator
+ifeq ($(LEVEL),bega_bse)
+LAYOUT_PICTURE ?= doc/images/layout.png
+else
+LAYOUT_PICTURE ?= doc/images/layout_fast.png
+endif
+
 readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl
-	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $(LAYOUT_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/readme_image.tcl > $(LAYOUT_DIR)/readme_image.log 2>&1
 
 # Floorplan picture for the README, committed with this rule as its generator

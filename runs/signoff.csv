@@ -13,3 +13,16 @@ bega_bse,setup_slack_ns,0.019453
 bega_bse,synth_cells,43588
 bega_bse,timed_endpoints,61850
 bega_bse,wire_length_um,306807
+bega_bse_fast,bench_cycles_per_vector,8
+bega_bse_fast,cell_area_um2,7946.86
+bega_bse_fast,core_area_um2,25350.5
+bega_bse_fast,die_area_um2,26764.4
+bega_bse_fast,excepted_endpoints,0
+bega_bse_fast,exceptions,1
+bega_bse_fast,hold_slack_ns,0.008197
+bega_bse_fast,period_ns,0.909
+bega_bse_fast,power_mw,43.0441
+bega_bse_fast,setup_slack_ns,0.016078
+bega_bse_fast,synth_cells,43945
+bega_bse_fast,timed_endpoints,61850
+bega_bse_fast,wire_length_um,318824
