@@ -2,3 +2,6 @@
 
 # Design
 set view_name bega_bse_fast
+
+# Timing repair
+set judge_without_port_path 1

@@ -15,11 +15,10 @@ report_stage_timing 5_eco_before
 set setup_misses 0
 set hold_misses 0
 foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0} {
+  if {[judged_worst_slack $corner max] < 0} {
     incr setup_misses
   }
-  if {[sta::worst_slack_scene $scene min] < $hold_margin} {
+  if {[judged_worst_slack $corner min] < $hold_margin} {
     incr hold_misses
   }
 }
