@@ -12,12 +12,14 @@ added R2-1 to R2-5, which concern the flow and the records. A review of release
 ECO, and R3-4, which release 1.2 takes up. The plan review of release 1.2 added
 R4-1 to R4-4, and the review of release 1.1 R4-5. The plan's changes after the
 first 1.2 layout were reviewed again from the requirements and the plan alone,
-which added R5-1 to R5-11. Each row gives the failing case, its severity, the change made to the
+which added R5-1 to R5-11. The review of release 1.2 added R6-1, and the plan
+review of release 1.3 R6-2 to R6-7. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
 Bench runs are named by their ``test`` argument. The testbench has eleven runs,
-and what each one holds is listed with the test cases. A row stays open until
+and what each one holds is listed with the test cases. The extra bench
+``tests/table_blocks_tb.sv`` runs the case ``table_blocks``. A row stays open until
 its runs or its run record have been seen to pass.
 
 .. list-table::
@@ -331,10 +333,12 @@ its runs or its run record have been seen to pass.
        user's PRB, and the table keeps a stale entry.
      - medium
      - The enable decodes ``held.user`` and the configured user, as the next
-       state does.
-     - The locked bench (``test=occasions``, ``test=sweeps``, ``test=framing``)
-       and the mutants on the 1.2 RTL. The locked bench cannot take a new
-       directed test or an assertion on the closed gate; none was added.
+       state does. Each table block asserts that its gate is open for a reset,
+       a configuration or a vector commit of its users.
+     - The locked bench (``test=occasions``, ``test=sweeps``, ``test=framing``),
+       the case ``table_blocks`` in the extra bench ``tests/table_blocks_tb.sv``
+       and the mutants. The assertion fails on a copy of the RTL whose enable
+       leaves out user 29 (``runs/2026-12-24-table-gate-test.rst``).
      - passes
    * - R5-3
      - HB4 everywhere costs setup and area on ends that need little hold.
@@ -403,4 +407,81 @@ its runs or its run record have been seen to pass.
      - low
      - Both sections describe the table's gates.
      - *Bega-BSE specification*, sections Clocking and Reset.
+     - passes
+   * - R6-1
+     - The table gate left two control mutants alive with no test (a pointer
+       value in block 3, a has-sum condition in block 7), and the closed gate
+       had no assertion.
+     - medium
+     - The case ``table_blocks``, written from the model, makes both visible
+       in a report for each of the 64 users. The locked bench takes only its
+       eleven runs and stops at any other name, so the case runs in an extra
+       bench of both sign-off configurations. Each table block carries the
+       assertion ``closed_gate_holds``.
+     - The mutant check with the extra bench (29 of 30, 19 of 20, both
+       caught), the extra bench seen to fail on a changed expected report
+       (``runs/2026-12-24-table-gate-test.rst``). An extra bench does not
+       count at a release, where the eleven locked runs give 17 of 20.
+     - passes
+   * - R6-2
+     - A pipeline register for the ranker reaches ``bega_bse``, whose new
+       placement misses its 13.1 um2 area margin and fails the rebuilt views
+       and the record.
+     - high
+     - ``bega_bse`` keeps 7,900 um2, 12.97 mW and 2,000 delay cells. A shared
+       RTL change lands only with ``bega_bse``'s new views and record;
+       otherwise it stands behind a parameter of the fast design file. No RTL
+       change was needed: the fast grade closed with the released flow.
+     - Both levels' sign-off runs and the layout checksum of R6-6
+       (``runs/2026-12-24-release-1.3.rst``).
+     - passes
+   * - R6-3
+     - The early macro clock spends 62 of the 80 ps of skew, so clock
+       scheduling can give a late register at most 18 ps.
+     - medium
+     - The 50 ps advance stays. Every class is planned to close without
+       scheduling, and none was used.
+     - The clock script on the fast final layout at SS and FF, and the
+       baseline's classes (``runs/2026-12-24-fast-baseline.rst``).
+     - passes
+   * - R6-4
+     - The reset budget of 455 ps is a new requirement on the chip: a chip that
+       keeps the 1.0 GHz reset timing gets ``s_axis_tready`` out too late while
+       both sign-offs pass.
+     - medium
+     - 455 ps stays, stated as a requirement of the fast grade on the chip, for
+       the path of about 60 ps from ``rst_n`` to ``s_axis_tready``.
+     - The port budgets in the fast level's sign-off, *Bega-BSE integration
+       notes*, section Speed grades, and *Bega-BSE specification*, section
+       Release 1.3.
+     - passes
+   * - R6-5
+     - SLVT for setup shortens scan hops and macro-input paths, and the delay
+       cells that 1.2 kept under 2,000 return.
+     - medium
+     - A flop that launches a scan hop or a macro input with less than the
+       6 ps margin at the fast corner stays off SLVT; hold is repaired with
+       1.2's methods, and the target stays 2,000.
+     - ``make slvt-hops`` and ``make delay-cells`` in the fast level's
+       sign-off, and the hold breakdown by class before and after
+       (``runs/2026-12-24-fast-baseline.rst``, ``runs/2026-12-24-fast-closure.rst``).
+     - passes
+   * - R6-6
+     - Nothing notices a changed ``bega_bse`` layout: the rebuilt views pass
+       within 1% or 0.5 ps, the record within 2%, and the LEF does not depend
+       on the layout.
+     - low
+     - Every step or setting of the fast grade is off for ``bega_bse``, and
+       ``make signoff`` compares its final DEF with the committed checksum of
+       release 1.2's (``make layout-checksum``).
+     - The checksum in ``make signoff``, seen to fail on a DEF with one
+       changed coordinate (``runs/2026-12-24-fast-closure.rst``).
+     - passes
+   * - R6-7
+     - The size check allows 1.5 times ``cells``, so ``cells = 100000`` lets
+       150,000 synthesized cells pass against about 50,000 planned.
+     - low
+     - None in the limits: ``cells`` stays twice the plan in both levels, and
+       the cell report holds the plan.
+     - ``make cell-report`` in ``make signoff`` for both levels.
      - passes

@@ -6,10 +6,83 @@ Bega-BSE is delivered as one hard macro, ``bega_bse``, for the massive-MIMO
 radio unit chip, which places two instances, one for each polarization. This
 note gives what you need to place, clock, feed, time and test the macro at the
 chip level. The ports and the stream protocols are in *Bega-BSE interface*, and
-the timing plan in *Bega-BSE specification*, section Timing plan. The figures
-below are those of release 1.2, from the layout that ``make final`` builds and
-the runs that ``runs/2026-12-24-recovery.rst`` records, unless a figure is
-marked as another release.
+the timing plan in *Bega-BSE specification*, section Timing plan. The macro
+comes in a 1.0 GHz and a 1.1 GHz grade (see Speed grades). The figures below
+the section Speed grades are those of the 1.0 GHz grade of release 1.2, from
+the layout that ``make final`` builds and the runs that
+``runs/2026-12-24-recovery.rst`` records, unless a figure is marked as another
+release or grade.
+
+Speed grades
+============
+
+From release 1.3 the macro comes in two grades from the same RTL, with the
+same LEF and the same ports, pins, outline and power pins. Pick the grade by
+the chip's clock and use its timing models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - Grade
+     - Clock
+     - Timing models
+     - Layout
+   * - ``bega_bse``
+     - 1.0 GHz
+     - ``views/bega_bse_ss.lib``, ``views/bega_bse_ff.lib`` (libraries
+       ``bega_bse_ss``, ``bega_bse_ff``)
+     - that of release 1.2, byte for byte
+   * - ``bega_bse_fast``
+     - 1.1 GHz (909 ps)
+     - ``views/bega_bse_fast_ss.lib``, ``views/bega_bse_fast_ff.lib``
+       (libraries ``bega_bse_fast_ss``, ``bega_bse_fast_ff``)
+     - its own, behind the same abstract
+
+Both sets of models describe a cell named ``bega_bse``, and both grades use
+``views/bega_bse.lef``, so a chip can change grade without moving the macro or
+a wire to it. Do not mix the models of the two grades. The GDS, netlist,
+parasitics and applied constraints of each grade are in its own views folder
+(``build/views`` and ``build/fast/views``).
+
+The fast grade keeps the stream budgets of the 1.0 GHz grade in absolute time
+(350 ps on ``s_axis``, 500 ps on ``m_axis``), because they follow from where the
+neighbours stand. The reset is different. The fast grade needs ``rst_n`` at the
+macro's pin 455 ps after the clock edge at the latest, 45 ps earlier than the
+500 ps of the 1.0 GHz grade. The path from ``rst_n`` to ``s_axis_tready`` takes
+about 60 ps inside the macro, and ``s_axis_tready`` must still be out 350 ps
+before the next edge, so 909 - 455 - 350 = 104 ps less 30 ps of uncertainty
+leave 74 ps for it. A chip that keeps the 1.0 GHz reset timing with the fast
+grade gets ``s_axis_tready`` too late at the extraction block, while both
+grades' own sign-offs pass. The scan ports have 455 ps in the func mode too,
+and the shift mode is the same for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (workload, typical corner)
+     - ``bega_bse``
+     - ``bega_bse_fast``
+   * - Power of the macro
+     - 39.2 mW (cells 10.9 mW)
+     - 43.0 mW (cells 12.5 mW)
+   * - Static IR drop at the feed points, VDD and VSS
+     - 1.10% and 1.01%
+     - 1.19% and 1.09%
+   * - Clock at SS: registers, macro pins, skew
+     - 254.8 to 286.4 ps, 224.7 to 249.0 ps, 61.6 ps
+     - 263.6 to 305.7 ps, 240.0 to 257.5 ps, 65.7 ps
+   * - Clock at FF: registers, macro pins, skew
+     - 149.4 to 170.3 ps, 136.4 to 149.4 ps, 33.9 ps
+     - 156.3 to 182.3 ps, 143.4 to 155.7 ps, 39.0 ps
+
+The macros' share of the power, and so the IR drop, are estimates for both
+grades. The fast grade's power is that of the workload at 909 ps, and the
+figures come from its sign-off run (``runs/2026-12-24-fast-closure.rst``,
+``runs/2026-12-24-release-1.3.rst``). Its clock tree is built as the 1.0 GHz
+grade's, with the macro clock pins 50 ps early; balance the chip's tree to
+the registers' range of the grade that you place.
 
 Changes in release 1.2
 ======================
@@ -64,8 +137,9 @@ both releases), and ``runs/2026-12-24-eco.rst`` records its sign-off.
 - Three cells are added (two gates and the isolation buffer) and two removed.
   No cell of release 1.0 moved, and nine nets were routed again.
 
-Use the LEF in ``views/`` for every release (it is the same file). The Liberty
-models of each release are those in ``views/`` at its commit.
+Use the LEF in ``views/`` for every release and both grades (it is the same
+file). The Liberty models of each release and grade are those in ``views/`` at
+its commit.
 
 Views
 =====

@@ -1114,3 +1114,117 @@ cells in RVT. The target, 12.97 mW, was the first layout's figure less the two
 cuts that its report named (3.90 mW for the table's flops, 0.08 mW for the
 delay cells); the tree behind the new gates was not counted in it. The macros'
 28.3 mW is unchanged and remains an estimate.
+
+Release 1.3: the 1.1 GHz grade
+==============================
+
+Release 1.3 adds a second grade of the macro, ``bega_bse_fast``, which lays out
+the same RTL at 1.1 GHz behind the same LEF, so that a chip with the faster
+clock places it exactly where the 1.0 GHz macro stands. The 1.0 GHz grade
+``bega_bse`` stays the layout of release 1.2, byte for byte, and
+``make signoff`` compares its final DEF with the checksum in
+``views/bega_bse.def.sha256``. The fast grade has its own constraints
+(``flow/constraints/bega_bse_fast.func.sdc``), design file, settings file
+(``flow/config_fast.tcl``), build folder (``build/fast``) and timing models. It
+shares the floorplan, the pins, the shift constraints and every flow script.
+
+Limits of the fast grade
+------------------------
+
+The limits are those of ``bega_bse`` with two changes. The func period is
+909 ps. The reset and the scan ports in the func mode have 455 ps outside the
+macro instead of 500 ps. The two stream interfaces keep their absolute
+budgets (350 ps on ``s_axis``, 500 ps on ``m_axis``), because those follow from
+where the neighbours stand, which a faster clock does not move. Uncertainty,
+OCV, the skew and insertion limits, the SLVT share, the IR drop, the routing
+layers, the die and the throughput of 8 cycles per vector stay. At 8 cycles a
+vector the grade takes 137.5 M vectors/s.
+
+Stage budget at 909 ps
+----------------------
+
+With the items of the stage budget above (Timing plan), the logic and wire
+between neighbouring flops fall from about 800 to about 715 ps, and across the
+block from about 725 to about 640 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Neighbours (ps)
+     - Across the block (ps)
+   * - Clock period
+     - 909
+     - 909
+   * - Setup uncertainty, clock to output, setup
+     - -140
+     - -140
+   * - 5% OCV on the remaining 769 ps
+     - -38
+     - -38
+   * - Skew, and OCV on the unshared clock path
+     - -15
+     - -92
+   * - Logic and wire
+     - about 715
+     - about 640
+
+Port budgets at 909 ps
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Outside the macro
+     - Inside the macro, less 30 ps of uncertainty
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
+     - 350 ps after the edge
+     - 529 ps to the port register
+   * - ``s_axis_tready``
+     - 350 ps before the next edge
+     - 529 ps from the register
+   * - ``m_axis_tvalid``, ``m_axis_tdata``
+     - 500 ps before the next edge
+     - 379 ps from the register
+   * - ``m_axis_tready``
+     - 500 ps after the edge
+     - 379 ps into the report logic
+   * - ``rst_n``, and ``scan_en``, ``scan_in``, ``scan_out`` in func
+     - 455 ps
+     - 424 ps
+   * - ``rst_n`` to ``s_axis_tready``
+     - 455 ps and 350 ps
+     - 909 - 455 - 350 - 30 = 74 ps through the AND
+
+The path from ``rst_n`` to ``s_axis_tready`` takes about 60 ps inside the macro.
+With 500 ps on the reset it would keep 29 ps, which no layout reaches, so the
+fast grade needs the chip's reset at the pin 45 ps earlier than the 1.0 GHz
+grade does. This is a requirement of the fast grade on the chip, and
+*Bega-BSE integration notes* state it. The shift mode is the same for both
+grades.
+
+Clock plan of the fast grade
+----------------------------
+
+The tree, the macro clock chains and their 50 ps advance are those of release
+1.2. Each ps of the advance is worth about 0.6 ps of hold at the macro inputs
+at the fast corner, so it stays. In the 1.2 layout the registers arrived at
+255 to 286 ps at SS and the macro pins at 225 to 249 ps, so 62 of the 80 ps of
+skew were spent, and no register may arrive more than 80 ps after the earliest
+macro pin, about 305 ps. A late capture register can therefore gain at most
+about 18 ps by clock scheduling. The plan closes every class without
+scheduling, by synthesis for 909 ps, sizing and the flow's repair first, then
+SLVT on the critical cones (at most 32% of the cells, LVT the base) and the
+placement of the critical units, and RTL only for a class that these leave
+failing.
+
+SLVT is chosen with hold in view. A flop made SLVT shortens its own scan hop,
+and the macro inputs need 50 ps of hold, so a flop that launches a scan hop or
+a macro input with less than the 6 ps margin at the fast corner stays off
+SLVT. ``make slvt-hops`` reads every SLVT flop's scan hops and macro inputs at
+the fast corner on the sign-off's parasitics and fails under the margin. Hold
+is repaired as in release 1.2, with threshold recovery before the padding, the
+6 ps margin and at most 2,000 delay cells.

@@ -34,3 +34,9 @@ recovery_run4,2026-12-24,before d14e1b0,final,0.0,0.0,-1.6,0,0,14202,48323,"flow
 recovery_run11,2026-12-24,7b3e10f,signoff,0.0,0.0,7.4,0,0,14182,48078,"96 scan-enable pins per buffer, recovery after routing: 1927 delay cells, 7897.4 um2, cells 10.768 mW; SIGNOFF FAIL electrical: scan-enable pin slew 454 ps over 320 ps"
 recovery_run18,2026-12-24,d14e1b0,signoff,0.0,0.0,8.6,0,0,14172,47877,"candidate: RVT before hold repair, 48 pins per buffer; --record run SIGNOFF PASS 29 passed; 1613 delay cells, 7886.9 um2, cells 10.854 mW of 39.194 mW, setup +19.5 ps; 24 min"
 release_1_2,2026-12-24,3827b01,signoff,0.0,0.0,8.6,0,0,14172,47877,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS, 30 passed, goals and record included; 8 own-script parts pass; final DEF equal to the candidate's; 28 min 56 s"
+fast_baseline_tree,2026-12-24,ba95a64,cts,-62.1,-867.5,-53.3,,,14119,46450,"bega_bse_fast at 909 ps, tree before setup repair (scratch copy of the tree stage); one-corner classes: 46 failing, array-column multiply 42 of them; ranker and valid copies not within 100 ps"
+fast_baseline_cts,2026-12-24,ba95a64,cts,0.0,0.0,-53.4,,,14119,46450,"after setup repair and recovery: worst register path +0.4 ps (one corner); flow's two-corner report -26.0 ps on rst_n to s_axis_tready only; 224 hold misses before padding; LVT 31.0% RVT 59.3% SLVT 9.7%"
+fast_run1,2026-12-24,ba95a64,signoff,0.0,0.0,8.2,0,0,14232,48065,"released flow at 909 ps: --record run SIGNOFF PASS 29 passed, setup +16.1 ps; 1675 delay cells; stepped recovery blocked by the flow's -25.0 ps on the port path; LVT 28.3% RVT 60.0% SLVT 11.7%"
+fast_run2,2026-12-24,before ad63f24,eco,,,,2,,,,"recovery judged without the port path; ECO setup repair left 2 gcell edges 2 tracks over, stage stopped"
+fast_run3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"recovery and ECO judged without the port path: 2827 more cells to RVT after routing; timing-only sign-off passes, setup +14.7 ps; LVT 23.0% RVT 65.8% SLVT 11.2%"
+fast_record3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"--record run of run 3: SIGNOFF PASS 29 passed, setup +14.7 ps (ranker), 1675 delay cells, cells 12.526 mW of 43.017 mW, IR 1.19/1.09%; all 9 own-script parts pass; 37 min"

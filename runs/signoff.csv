@@ -21,8 +21,8 @@ bega_bse_fast,excepted_endpoints,0
 bega_bse_fast,exceptions,1
 bega_bse_fast,hold_slack_ns,0.008197
 bega_bse_fast,period_ns,0.909
-bega_bse_fast,power_mw,43.0441
-bega_bse_fast,setup_slack_ns,0.016078
+bega_bse_fast,power_mw,43.017
+bega_bse_fast,setup_slack_ns,0.014659
 bega_bse_fast,synth_cells,43945
 bega_bse_fast,timed_endpoints,61850
-bega_bse_fast,wire_length_um,318824
+bega_bse_fast,wire_length_um,318825
