@@ -1228,3 +1228,19 @@ SLVT. ``make slvt-hops`` reads every SLVT flop's scan hops and macro inputs at
 the fast corner on the sign-off's parasitics and fails under the margin. Hold
 is repaired as in release 1.2, with threshold recovery before the padding, the
 6 ps margin and at most 2,000 delay cells.
+
+Figures of the fast grade
+-------------------------
+
+Synthesized for 909 ps, the netlist has 43,945 cells. Before the clock-tree
+stage's setup repair, 46 endpoints failed at the slow corner, 42 of them in
+the complex multiply of the array columns (a select copy that drives 16 to 19
+pins at the head of a 24-cell path, -62.1 ps at worst). The repair closed every
+class. The ranker's final merge and the valid copies, which the 1.2 layout had
+put nearest to failing, were not within 100 ps. The final layout has setup
++14.7 ps at SS and hold +8.2 ps at FF in the sign-off, the registers at 263.6
+to 305.7 ps and the macro pins at 240.0 to 257.5 ps at SS (65.7 ps of skew),
+1,675 delay cells, and 11.2% of the cells in SLVT. On the workload at 909 ps
+and the typical corner the cells take 12.5 mW and the macro 43.0 mW in all
+(estimate). The records are ``runs/2026-12-24-fast-baseline.rst`` and
+``runs/2026-12-24-fast-closure.rst``.
