@@ -7,7 +7,13 @@ The baseline of ``bega_bse_fast`` builds the RTL of release 1.2 with the scripts
 ports. It is synthesized for 909 ps, placed on the released floorplan (the same outline, macros and
 pins) and taken through the clock tree. The classes below come from ``make endpoint-classes
 LEVEL=bega_bse_fast`` (``flow/scripts/endpoint_classes.tcl``), which reads a stage's DEF in a session
-with one corner loaded, as the sign-off does, and sorts each endpoint's worst path by unit and cause.
+with one corner loaded, as the sign-off does, and sorts each endpoint's worst path by unit and cause. It failed, as it should, on a missing DEF
+and on ``CLASS_CHECK=bogus``.
+
+A path's cause is the first that fits: port budget (it starts or ends at a port), macro (it starts or
+ends at a macro pin), fan-out (a net on it drives 16 pins or more), wire (wires take at least a quarter
+of its delay), and otherwise logic depth. For hold, the classes are port inputs, macro inputs, scan
+hops (the SI pin of a scan flop) and register inputs.
 
 Synthesis and placement
 -----------------------
