@@ -40,3 +40,4 @@ fast_run1,2026-12-24,ba95a64,signoff,0.0,0.0,8.2,0,0,14232,48065,"released flow 
 fast_run2,2026-12-24,before ad63f24,eco,,,,2,,,,"recovery judged without the port path; ECO setup repair left 2 gcell edges 2 tracks over, stage stopped"
 fast_run3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"recovery and ECO judged without the port path: 2827 more cells to RVT after routing; timing-only sign-off passes, setup +14.7 ps; LVT 23.0% RVT 65.8% SLVT 11.2%"
 fast_record3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"--record run of run 3: SIGNOFF PASS 29 passed, setup +14.7 ps (ranker), 1675 delay cells, cells 12.526 mW of 43.017 mW, IR 1.19/1.09%; all 9 own-script parts pass; 37 min"
+release_1_3,2026-12-24,90027f8,signoff,0.0,0.0,8.2,0,0,14232,48065,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse (30 passed, DEF equal to release 1.2's) and bega_bse_fast (30 passed, setup +14.7 ps, hold +8.2 ps); every own script passed on both; 78 min"
