@@ -145,9 +145,12 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
-database. The abstract and the two timing models are also committed in
-``views/``, and the sign-off compares them with each rebuild. The LEF is that
-of every release; the timing models are those of release 1.2.
+database (``make views LEVEL=bega_bse_fast`` into ``build/fast/views`` for the
+fast grade). The abstract and each grade's two timing models are also
+committed in ``views/``, and the sign-off compares them with each rebuild. The
+LEF is that of every release and both grades; the timing models of
+``bega_bse`` are those of release 1.2, and the fast grade's are
+``bega_bse_fast_ss.lib`` and ``bega_bse_fast_ff.lib``.
 
 .. list-table::
    :header-rows: 1
