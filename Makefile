@@ -191,7 +191,7 @@ SIGNOFF_FLAGS ?=
 ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
 else
-LEVEL_PARTS := cell-power slvt-hops
+LEVEL_PARTS := cell-power slvt-hops layout-checksum
 endif
 
 signoff:
@@ -220,9 +220,9 @@ signoff-level: final views
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
 
-# The 1.0 GHz grade's final layout against the checksum of its release
+# A released level's final layout against the checksum of its release
 # A landing that changes that layout on purpose renews the checksum with the views and the record.
-LAYOUT_CHECKSUM ?= views/bega_bse.def.sha256
+LAYOUT_CHECKSUM ?= views/$(LEVEL).def.sha256
 CHECKSUM_DEF ?= $(LAYOUT_DIR)/6_final.def
 
 layout-checksum:
