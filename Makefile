@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-level signoff-level layout-checksum synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+.PHONY: all ci ci-level signoff-level layout-checksum build-checksums synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
@@ -145,7 +145,8 @@ clock_report:
 
 # Continuous integration
 # The model, then for each level the function checks, the flow through placement with its targets, the placed
-# netlist's proof and the early sign-off. Both levels share the RTL and the bench, so the mutants run once.
+# netlist's proof and the early sign-off. Both levels share the RTL and the bench, so the mutants run once. The
+# released levels' synthesized netlists and placed DEFs are compared with the checksums of their releases.
 CI_JOBS ?= 8
 ifeq ($(LEVEL),bega_bse)
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -156,7 +157,7 @@ endif
 ci: model-test
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
 
-ci-level: signoff-function place check_floorplan equiv-place signoff-early
+ci-level: signoff-function place build-checksums check_floorplan equiv-place signoff-early
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -233,6 +234,28 @@ layout-checksum:
 	else \
 	  echo "Layout checksum: FAIL, $(CHECKSUM_DEF) has sha256 $$actual, the released layout $$expected"; exit 1; \
 	fi
+
+# A released level's synthesized netlist and placed DEF against the checksums of its release
+# Each line of the file holds a sha256, a path under the level's build folder and where the figure comes from.
+BUILD_CHECKSUMS ?= views/$(LEVEL).build.sha256
+
+build-checksums: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
+	@test -s $(BUILD_CHECKSUMS) || { echo "Build checksums: FAIL, $(BUILD_CHECKSUMS) is missing"; exit 1; }
+	@status=0; count=0; \
+	while read -r expected path origin; do \
+	  count=$$((count + 1)); \
+	  if [ ! -f "$(BUILD_DIR)/$$path" ]; then \
+	    echo "Build checksums: FAIL, $(BUILD_DIR)/$$path is missing"; status=1; continue; \
+	  fi; \
+	  actual=$$(sha256sum < "$(BUILD_DIR)/$$path" | cut -d' ' -f1); \
+	  if [ "$$expected" = "$$actual" ]; then \
+	    echo "Build checksums: PASS, $(BUILD_DIR)/$$path is that of $$origin ($$(echo $$actual | cut -c1-16))"; \
+	  else \
+	    echo "Build checksums: FAIL, $(BUILD_DIR)/$$path has sha256 $$actual, $$origin had $$expected"; status=1; \
+	  fi; \
+	done < $(BUILD_CHECKSUMS); \
+	test $$count -eq 2 || { echo "Build checksums: FAIL, $(BUILD_CHECKSUMS) holds $$count lines, not 2"; status=1; }; \
+	exit $$status
 
 # Fixed paths of the specification on the final layout, with the sign-off's parasitics
 # No prerequisite: the SPEF comes from the sign-off run, and a layout remade here would not match it.
