@@ -6,6 +6,7 @@ DESIGN_JSON ?= design.json
 PLACE_NETLIST ?= build/layout/3_place.v
 SYNTH_SDC ?= flow/constraints/bega_bse.func.sdc
 EQCHECK_WALL ?= 1800
+EQUIV_PLACE_DIR ?= $(SYNTH_DIR)/eqcheck_place
 
 SYNTH_NETLIST ?= $(SYNTH_DIR)/bega_bse.synth.v
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -44,6 +45,6 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_NETLIST),$(SYNTH_DIR)/eqcheck)
 
 equiv-place: $(PLACE_NETLIST) $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(PLACE_NETLIST),$(SYNTH_DIR)/eqcheck_place)
+	$(call run_eqcheck,$(PLACE_NETLIST),$(EQUIV_PLACE_DIR))
 
 FORCE:
