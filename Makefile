@@ -2,13 +2,15 @@
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-level signoff-level layout-checksum build-checksums synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+.PHONY: all ci ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
 # Levels
-# bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF.
-LEVELS := bega_bse bega_bse_fast
+# bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF;
+# bega_bse_wide lays it out at 1.0 GHz in the die of bega_bse turned, with its own LEF.
+LEVELS := bega_bse bega_bse_fast bega_bse_wide
+RELEASED_LEVELS := bega_bse bega_bse_fast
 LEVEL ?= bega_bse
 ifeq ($(LEVEL),bega_bse)
 BUILD_DIR := build
@@ -20,6 +22,20 @@ BUILD_DIR := build/fast
 DESIGN_JSON := designs/bega_bse_fast.json
 FUNC_SDC := flow/constraints/bega_bse_fast.func.sdc
 LEVEL_SETTINGS := flow/config_fast.tcl
+else ifeq ($(LEVEL),bega_bse_wide)
+BUILD_DIR := build/wide
+FUNC_SDC := flow/constraints/bega_bse.func.sdc
+LEVEL_SETTINGS := flow/config_wide.tcl
+# While the level's design file equals design.json (no define, the same sources, constraints and bench), it takes
+# bega_bse's synthesized netlist and bench results; any difference gives it its own. make design-inputs shows which.
+LEVEL_DESIGN_JSON := designs/bega_bse_wide.json
+ifeq ($(shell python3 flow/scripts/same_design.py design.json $(LEVEL_DESIGN_JSON) > /dev/null 2>&1 && echo same),same)
+DESIGN_JSON := design.json
+SYNTH_BUILD := build
+EQUIV_PLACE_DIR := $(BUILD_DIR)/equiv_place
+else
+DESIGN_JSON := $(LEVEL_DESIGN_JSON)
+endif
 else
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
@@ -27,7 +43,9 @@ SHIFT_SDC := flow/constraints/bega_bse.shift.sdc
 VIEW_NAME := $(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR := build/signoff/$(LEVEL)
-SYNTH_DIR := $(BUILD_DIR)/synth
+LEVEL_DESIGN_JSON ?= $(DESIGN_JSON)
+SYNTH_BUILD ?= $(BUILD_DIR)
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_SDC := $(FUNC_SDC)
 SYNTH_NETLIST := $(SYNTH_DIR)/bega_bse.synth.v
 LAYOUT_DIR := $(BUILD_DIR)/layout
@@ -145,19 +163,37 @@ clock_report:
 
 # Continuous integration
 # The model, then for each level the function checks, the flow through placement with its targets, the placed
-# netlist's proof and the early sign-off. Both levels share the RTL and the bench, so the mutants run once. The
+# netlist's proof and the early sign-off. The levels share the RTL and the bench, so the mutants run once; the
+# wide level also shares bega_bse's netlist and bench results while its design file is the same design. The
 # released levels' synthesized netlists and placed DEFs are compared with the checksums of their releases.
 CI_JOBS ?= 8
 ifeq ($(LEVEL),bega_bse)
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+else ifeq ($(DESIGN_JSON)-$(LEVEL),design.json-bega_bse_wide)
+FUNCTION_CHECKS ?= lock,design
 else
 FUNCTION_CHECKS ?= lock,design,bench
+endif
+ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
+CI_CHECKSUMS := build-checksums
 endif
 
 ci: model-test
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
 
-ci-level: signoff-function place build-checksums check_floorplan equiv-place signoff-early
+ci-level: design-inputs signoff-function place $(CI_CHECKSUMS) check_floorplan power-sources equiv-place signoff-early
+
+# Which design file and netlist the level uses
+# A level whose design file equals design.json takes bega_bse's netlist, and its sign-off configuration must name it.
+design-inputs:
+	@if [ "$(LEVEL_DESIGN_JSON)" = "design.json" ]; then \
+	  echo "Design inputs: $(LEVEL) is built from design.json"; \
+	else \
+	  python3 flow/scripts/same_design.py design.json $(LEVEL_DESIGN_JSON); test $$? -le 1 || exit 1; \
+	  echo "Design inputs: $(LEVEL) synthesizes $(DESIGN_JSON) into $(SYNTH_NETLIST)"; \
+	fi
+	@grep -q '^synth = "$(SYNTH_NETLIST)"$$' $(SIGNOFF_CONFIG) \
+	  || { echo "Design inputs: FAIL, $(SIGNOFF_CONFIG) does not name $(SYNTH_NETLIST) as its netlist"; exit 1; }
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -188,11 +224,16 @@ cell-report:
 # Sign-off: every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
 # The levels run one after the other. Each part runs even when an earlier one fails, and make fails if any did.
 # SIGNOFF_FLAGS=--release runs the release bars.
+# A level listed in OPEN_LEVELS has a target left open: it is judged without --release, with its pending list.
 SIGNOFF_FLAGS ?=
+OPEN_LEVELS ?=
+LEVEL_SIGNOFF_FLAGS := $(if $(filter $(LEVEL),$(OPEN_LEVELS)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
-else
+else ifeq ($(LEVEL),bega_bse_fast)
 LEVEL_PARTS := cell-power slvt-hops layout-checksum
+else
+LEVEL_PARTS := cell-power
 endif
 
 signoff:
@@ -206,7 +247,7 @@ signoff:
 signoff-level: final views
 	@status=0; summary=""; start=$$(date +%s); \
 	part() { name=$$1; shift; if "$$@"; then summary="$$summary|PASS $$name"; else status=1; summary="$$summary|FAIL $$name"; fi; }; \
-	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CI_JOBS) --out $(SIGNOFF_DIR); \
+	part "sign-off run" signoff run $(SIGNOFF_CONFIG) $(LEVEL_SIGNOFF_FLAGS) -j $(CI_JOBS) --out $(SIGNOFF_DIR); \
 	part "scan shift" $(MAKE) --no-print-directory scan-sim LEVEL=$(LEVEL); \
 	part "four-state reset" $(MAKE) --no-print-directory xprop-sim LEVEL=$(LEVEL) \
 	  XPROP_NETLISTS="$(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v"; \
@@ -296,8 +337,9 @@ delay_cell_image:
 
 # The cells' power on the workload at the typical corner, by group and kind, from the sign-off run's power report
 # The 1.0 GHz target is the first 1.2 layout's 16.959 mW less the cuts that its report names
-# (runs/2026-12-24-baseline-1.2.rst). The 1.1 GHz grade's power has no limit and is only reported.
-ifeq ($(LEVEL),bega_bse)
+# (runs/2026-12-24-baseline-1.2.rst). The wide derivative keeps it, because its chip budgets the same power per
+# instance. The 1.1 GHz grade's power has no limit and is only reported.
+ifneq ($(filter $(LEVEL),bega_bse bega_bse_wide),)
 CELL_POWER_TARGET ?= 12.97
 endif
 POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
@@ -318,6 +360,18 @@ hold-breakdown:
 	openroad -threads 4 -no_init -no_splash -exit flow/scripts/hold_breakdown.tcl > $(REPORTS_DIR)/hold/hold_breakdown.log 2>&1 \
 	  || { tail -5 $(REPORTS_DIR)/hold/hold_breakdown.log; exit 1; }
 	@tail -1 $(REPORTS_DIR)/hold/hold_breakdown.log
+
+# The same breakdown at the clock-tree stage, on the tree as built before any repair, with estimated parasitics
+# The clock terms exist only once the tree is built, and hold is repaired at the routing stage.
+HOLD_CTS_DEF ?= $(LAYOUT_DIR)/4_cts_tree.def
+
+hold-breakdown-cts:
+	@mkdir -p $(REPORTS_DIR)/hold_cts
+	HOLD_PARASITICS=placement HOLD_DEF=$(abspath $(HOLD_CTS_DEF)) HOLD_SDC=$(abspath $(FUNC_SDC)) \
+	HOLD_RESULTS=$(abspath $(REPORTS_DIR)/hold_cts) $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/hold_breakdown.tcl > $(REPORTS_DIR)/hold_cts/hold_breakdown.log 2>&1 \
+	  || { tail -5 $(REPORTS_DIR)/hold_cts/hold_breakdown.log; exit 1; }
+	@tail -1 $(REPORTS_DIR)/hold_cts/hold_breakdown.log
 
 # Hold at the scan hops and macro inputs that SLVT flops launch, at the fast corner on the sign-off's parasitics
 HOPS_RESULTS ?= $(REPORTS_DIR)/slvt_hops
@@ -355,6 +409,11 @@ check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	$(PYTHON) flow/scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_floorplan.def \
 	  --placed $(LAYOUT_DIR)/3_place.def $(addprefix --config ,$(SETTINGS_FILES))
 
+# The sign-off configuration's IR-drop sources against the M9 straps of the level's floorplan
+power-sources: $(LAYOUT_DIR)/2_floorplan.def
+	@$(PYTHON) flow/scripts/power_sources.py --def $< --config $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/power_sources.log; \
+	status=$$?; grep '^Power sources' $(LAYOUT_DIR)/power_sources.log; exit $$status
+
 # Picture of the placement
 place_image: $(LAYOUT_DIR)/place.png
 
@@ -372,8 +431,10 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 # Picture of the routed layout for the README, committed with this rule as its generator
 ifeq ($(LEVEL),bega_bse)
 LAYOUT_PICTURE ?= doc/images/layout.png
-else
+else ifeq ($(LEVEL),bega_bse_fast)
 LAYOUT_PICTURE ?= doc/images/layout_fast.png
+else
+LAYOUT_PICTURE ?= doc/images/layout_wide.png
 endif
 
 readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl

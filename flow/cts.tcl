@@ -191,6 +191,9 @@ report_stage_timing 4_cts_tree
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
+# Save the tree before any repair, for the hold breakdown by term at this stage
+write_def $results_dir/4_cts_tree.def
+
 # Repair setup; hold is repaired once, on the global routes of the routing stage
 # Padding here on estimated wires left ends that the global routes then padded a second time.
 repair_timing -setup -setup_margin $setup_margin

@@ -11,6 +11,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The released levels keep the arrangement of the requirements; the wide derivative has its own
+if {![info exists floorplan_plan]} {
+  set floorplan_plan released
+}
+
 # Size the core from the cell area, counting each flop as its scan twin
 set cell_area 0.0
 set macro_area 0.0
@@ -115,28 +120,62 @@ set core_south [$core yMin]
 set core_east [$core xMax]
 set core_north [$core yMax]
 
-# Place the codebook macros in the west corners, mirrored so that their pins face their columns
-set codebook_height [[[lindex $codebook_macros 0] getMaster] getHeight]
-place_on_tracks [lindex $codebook_macros 0] $core_west [expr {$core_north - $codebook_height}] MY up down
-place_on_tracks [lindex $codebook_macros 1] $core_west $core_south MY up up
+if {$floorplan_plan eq "wide"} {
+  # Wide derivative: the data flow runs from the ingest at the south middle to the reports at the north middle
+  # Codebook macros in the south corners, macro 0 west with its pins east and macro 1 east with its pins west,
+  # so that each column abuts its macro and the ingest stands between the columns.
+  set codebook_width [[[lindex $codebook_macros 0] getMaster] getWidth]
+  set codebook_height [[[lindex $codebook_macros 0] getMaster] getHeight]
+  place_on_tracks [lindex $codebook_macros 0] $core_west $core_south MY up up
+  place_on_tracks [lindex $codebook_macros 1] [expr {$core_east - $codebook_width}] $core_south R0 down up
 
-# Place the occasion-sum macro center-east, pins toward the correlators and the accumulate unit
-set occasion [lindex $occasion_macros 0]
-set occasion_height [[$occasion getMaster] getHeight]
-set occasion_x [expr {$core_west + int($occasion_macro_x * ($core_east - $core_west))}]
-place_on_tracks $occasion $occasion_x [expr {($core_south + $core_north - $occasion_height) / 2}] R0 down down
+  # Filtered-power macros in the north band, two back-to-back pairs with their pins facing away from each other
+  # The west macro of each pair faces west (R0) and the east one east (MY), toward the filter lanes beside them.
+  set power_master [[lindex $power_macros 0] getMaster]
+  set power_width [$power_master getWidth]
+  set power_height [$power_master getHeight]
+  set core_width [expr {$core_east - $core_west}]
+  set power_y [expr {$core_north - $power_height}]
+  # The two macros of a pair stand power_pair_gap apart, since obstructions a few nanometres apart break the
+  # spacing rules; each rounds away from the other onto its tracks.
+  set pair_gap [expr {int($power_pair_gap * $dbu)}]
+  set index 0
+  foreach share $power_pair_centres {
+    set centre [expr {$core_west + int($share * $core_width)}]
+    place_on_tracks [lindex $power_macros $index] [expr {$centre - $pair_gap / 2 - $power_width}] $power_y R0 down down
+    place_on_tracks [lindex $power_macros [expr {$index + 1}]] [expr {$centre + $pair_gap / 2}] $power_y MY up down
+    incr index 2
+  }
 
-# Stack the filtered-power macros in the east corners, pins toward the filter and ranker
-# The middle of the east edge stays free for the report FIFO and its pins.
-set power_master [[lindex $power_macros 0] getMaster]
-set power_width [$power_master getWidth]
-set power_height [$power_master getHeight]
-set gap [expr {int($power_stack_gap * $dbu)}]
-set power_x [expr {$core_east - $power_width}]
-place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
-place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
-place_on_tracks [lindex $power_macros 2] $power_x [expr {$core_south + $power_height + $gap}] R0 down up
-place_on_tracks [lindex $power_macros 3] $power_x $core_south R0 down up
+  # The 1R1W at the west edge, centred in the slot between codebook macro 0 and the north band, pins east
+  set occasion [lindex $occasion_macros 0]
+  set occasion_height [[$occasion getMaster] getHeight]
+  set slot_south [expr {$core_south + $codebook_height}]
+  place_on_tracks $occasion $core_west [expr {($slot_south + $power_y - $occasion_height) / 2}] MY up down
+} else {
+  # Place the codebook macros in the west corners, mirrored so that their pins face their columns
+  set codebook_height [[[lindex $codebook_macros 0] getMaster] getHeight]
+  place_on_tracks [lindex $codebook_macros 0] $core_west [expr {$core_north - $codebook_height}] MY up down
+  place_on_tracks [lindex $codebook_macros 1] $core_west $core_south MY up up
+
+  # Place the occasion-sum macro center-east, pins toward the correlators and the accumulate unit
+  set occasion [lindex $occasion_macros 0]
+  set occasion_height [[$occasion getMaster] getHeight]
+  set occasion_x [expr {$core_west + int($occasion_macro_x * ($core_east - $core_west))}]
+  place_on_tracks $occasion $occasion_x [expr {($core_south + $core_north - $occasion_height) / 2}] R0 down down
+
+  # Stack the filtered-power macros in the east corners, pins toward the filter and ranker
+  # The middle of the east edge stays free for the report FIFO and its pins.
+  set power_master [[lindex $power_macros 0] getMaster]
+  set power_width [$power_master getWidth]
+  set power_height [$power_master getHeight]
+  set gap [expr {int($power_stack_gap * $dbu)}]
+  set power_x [expr {$core_east - $power_width}]
+  place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
+  place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
+  place_on_tracks [lindex $power_macros 2] $power_x [expr {$core_south + $power_height + $gap}] R0 down up
+  place_on_tracks [lindex $power_macros 3] $power_x $core_south R0 down up
+}
 check_macros floorplan
 
 # Cut the rows around the macros and insert the narrowest tap of the base flavour
@@ -178,27 +217,143 @@ proc released_pins {lef} {
   }
   return $pins
 }
-set pins [released_pins $flow_dir/../$released_lef]
-set ports {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni {VDD VSS}} {
-    lappend ports [get_full_name $port]
+# Place the pins by rule on the two long edges (wide derivative)
+# Each group stands on its edge in name order, with bus bits in index order, on M5 tracks at a whole number of
+# tracks apart. The clock takes the track nearest the centre of the north edge and the report pins stand beside
+# it, half on each side; the scan pins follow east of the report pins; the ingest pins stand at the south middle
+# with rst_n beside s_axis_tready. The east and west edges carry no pin.
+proc pin_order {a b} {
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a index_a
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> base_b index_b
+  set order [string compare $base_a $base_b]
+  if {$order != 0} {
+    return $order
   }
+  return [expr {($index_a eq "" ? -1 : $index_a) - ($index_b eq "" ? -1 : $index_b)}]
 }
-set ports [lsort $ports]
-if {$ports ne [lsort [dict keys $pins]]} {
-  error "Pins: the design's [llength $ports] ports differ from the [dict size $pins] pins of $released_lef"
-}
-set die [$block getDieArea]
-foreach port $ports {
-  lassign [dict get $pins $port] layer x0 y0 x1 y1
-  if {$x1 > [expr {double([$die xMax]) / $dbu}] || $y1 > [expr {double([$die yMax]) / $dbu}]} {
-    error "Pins: $port of $released_lef lies outside the die"
+
+proc place_pins_by_rule {} {
+  global pin_edges pin_pitch_tracks pin_scan_gap pin_ver_layer pin_corner_keepout
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign [[$block findTrackGrid [$tech findLayer $pin_ver_layer]] getGridPatternX 0] origin count step
+
+  # Sort the ports into their groups
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni {VDD VSS}} {
+      lappend ports $name
+    }
   }
-  place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  set ingest [lsort -command pin_order [lsearch -all -inline -glob $ports s_axis_*]]
+  set ready [lsearch -exact $ingest s_axis_tready]
+  if {$ready < 0 || "rst_n" ni $ports} {
+    error "Pins: s_axis_tready or rst_n is missing"
+  }
+  set ingest [linsert $ingest [expr {$ready + 1}] rst_n]
+  set report [lsort -command pin_order [lsearch -all -inline -glob $ports m_axis_*]]
+  set scan_inputs [lsort -command pin_order [lsearch -all -inline -glob $ports {scan_in\[*}]]
+  set scan [list scan_en]
+  foreach scan_in $scan_inputs {
+    set scan_out [string map {scan_in scan_out} $scan_in]
+    if {$scan_out ni $ports} {
+      error "Pins: $scan_in has no $scan_out"
+    }
+    lappend scan $scan_in $scan_out
+  }
+  set grouped [concat $ingest $report [list clk] $scan]
+  if {[lsort $grouped] ne [lsort $ports]} {
+    error "Pins: [llength $ports] ports, [llength $grouped] in the groups of the pin rule"
+  }
+
+  # Track positions along the edge
+  set centre [expr {round((([$die xMin] + [$die xMax]) / 2.0 - $origin) / $step)}]
+  set report_pitch [dict get $pin_pitch_tracks report]
+  set ingest_pitch [dict get $pin_pitch_tracks ingest]
+  set scan_pitch [dict get $pin_pitch_tracks scan]
+  set tracks [dict create clk $centre]
+  set half [expr {[llength $report] / 2}]
+  set index 0
+  foreach port $report {
+    set offset [expr {$index < $half ? $index - $half : $index - $half + 1}]
+    dict set tracks $port [expr {$centre + $offset * $report_pitch}]
+    incr index
+  }
+  set first [expr {$centre + ([llength $report] - $half) * $report_pitch + int(ceil($pin_scan_gap * $dbu / $step))}]
+  set index 0
+  foreach port $scan {
+    dict set tracks $port [expr {$first + $index * $scan_pitch}]
+    incr index
+  }
+  set start [expr {$centre - ([llength $ingest] / 2) * $ingest_pitch}]
+  set index 0
+  foreach port $ingest {
+    dict set tracks $port [expr {$start + $index * $ingest_pitch}]
+    incr index
+  }
+
+  # Place them, each group on its edge, clear of the corners
+  set edges [dict create]
+  foreach port $ingest {
+    dict set edges $port [dict get $pin_edges ingest]
+  }
+  foreach port $report {
+    dict set edges $port [dict get $pin_edges report]
+  }
+  dict set edges clk [dict get $pin_edges clock]
+  foreach port $scan {
+    dict set edges $port [dict get $pin_edges scan]
+  }
+  set width 0.024
+  set depth 0.084
+  set low [expr {double([$die xMin]) / $dbu + $pin_corner_keepout}]
+  set high [expr {double([$die xMax]) / $dbu - $pin_corner_keepout}]
+  foreach port $grouped {
+    set x [expr {double($origin + [dict get $tracks $port] * $step) / $dbu}]
+    if {$x < $low || $x > $high} {
+      error [format "Pins: %s at x %.3f um lies within %.1f um of a corner" $port $x $pin_corner_keepout]
+    }
+    switch [dict get $edges $port] {
+      north { set y [expr {double([$die yMax]) / $dbu - $depth / 2}] }
+      south { set y [expr {double([$die yMin]) / $dbu + $depth / 2}] }
+      default { error "Pins: the pin rule puts $port on the [dict get $edges $port] edge" }
+    }
+    place_pin -pin_name $port -layer $pin_ver_layer -location [list $x $y] -pin_size [list $width $depth] \
+      -force_to_die_boundary
+  }
+  puts [format "Pins: %d signal pins placed by rule, ingest %d south, report %d and clock north, scan %d north from x %.3f um" \
+    [llength $grouped] [llength $ingest] [llength $report] [llength $scan] \
+    [expr {double($origin + $first * $step) / $dbu}]]
 }
-puts "Pins: [llength $ports] signal pins placed as in $released_lef"
+
+if {$floorplan_plan eq "wide"} {
+  place_pins_by_rule
+} else {
+  set pins [released_pins $flow_dir/../$released_lef]
+  set ports {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni {VDD VSS}} {
+      lappend ports [get_full_name $port]
+    }
+  }
+  set ports [lsort $ports]
+  if {$ports ne [lsort [dict keys $pins]]} {
+    error "Pins: the design's [llength $ports] ports differ from the [dict size $pins] pins of $released_lef"
+  }
+  set die [$block getDieArea]
+  foreach port $ports {
+    lassign [dict get $pins $port] layer x0 y0 x1 y1
+    if {$x1 > [expr {double([$die xMax]) / $dbu}] || $y1 > [expr {double([$die yMax]) / $dbu}]} {
+      error "Pins: $port of $released_lef lies outside the die"
+    }
+    place_pin -pin_name $port -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  }
+  puts "Pins: [llength $ports] signal pins placed as in $released_lef"
+}
 
 # Check and save
 check_macros floorplan

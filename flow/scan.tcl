@@ -150,8 +150,11 @@ proc scan_strips {flops chains} {
   return $strips
 }
 
-# Order one strip as a loop, north along its west half and back south along its east half
+# Order one strip as a loop that starts and ends at the edge of the scan pins
+# From the south edge it runs north along the strip's west half and back south along its east half; from the
+# north edge (setting scan_chain_edge) it runs south along the west half and back north along the east half.
 proc scan_order_strip {strip} {
+  global scan_chain_edge
   set by_x [lsort -command {apply {{a b} {
     expr {[lindex [scan_center $a] 0] - [lindex [scan_center $b] 0]}
   }}} $strip]
@@ -159,6 +162,11 @@ proc scan_order_strip {strip} {
   set by_y {apply {{a b} {
     expr {[lindex [scan_center $a] 1] - [lindex [scan_center $b] 1]}
   }}}
+  if {[info exists scan_chain_edge] && $scan_chain_edge eq "north"} {
+    set west [lsort -decreasing -command $by_y [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -command $by_y [lrange $by_x $half end]]
+    return [concat $west $east]
+  }
   set west [lsort -command $by_y [lrange $by_x 0 [expr {$half - 1}]]]
   set east [lsort -decreasing -command $by_y [lrange $by_x $half end]]
   return [concat $west $east]

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--width", type=int, default=760, help="picture width in pixels")
+    parser.add_argument("--placed", action="store_true", help="a placed DEF, before the clock tree is built")
     parser.add_argument("--out", required=True, help="PNG file to write")
     args = parser.parse_args()
 
@@ -167,7 +168,7 @@ def main():
         counts[unit] += 1
     for unit, count in counts.items():
         print(f"Floorplan image: {unit}, {count} cells", flush=True)
-    empty = [unit for unit, count in counts.items() if count == 0]
+    empty = [unit for unit, count in counts.items() if count == 0 and not (args.placed and unit == "clock tree")]
     if empty:
         sys.exit(f"Floorplan image: FAIL, no cells for {', '.join(empty)}")
     print(f"Floorplan image: {len(macros)} macros, {', '.join(label for label, _ in macros)}", flush=True)

@@ -6,15 +6,35 @@ proc fail {reason} {
   exit 1
 }
 
+# Take the parasitics from the sign-off's SPEF files, or estimate them from the placement
+set parasitics spef
+if {[info exists ::env(HOLD_PARASITICS)] && $::env(HOLD_PARASITICS) ne ""} {
+  set parasitics $::env(HOLD_PARASITICS)
+}
+if {$parasitics ni {spef placement}} {
+  fail "HOLD_PARASITICS is $parasitics, not placement (estimated from the placement) or spef (the SPEF files, the default)"
+}
+set names {HOLD_DEF HOLD_SPEF_FF HOLD_SPEF_SS HOLD_SDC HOLD_RESULTS}
+set source_note ""
+if {$parasitics eq "placement"} {
+  foreach name {HOLD_SPEF_FF HOLD_SPEF_SS} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      fail "$name is set, but HOLD_PARASITICS=placement estimates the parasitics and would not read it"
+    }
+  }
+  set names {HOLD_DEF HOLD_SDC HOLD_RESULTS}
+  set source_note ", parasitics estimated at placement"
+}
+
 # Take the inputs from the environment
 set inputs [dict create]
-foreach name {HOLD_DEF HOLD_SPEF_FF HOLD_SPEF_SS HOLD_SDC HOLD_RESULTS} {
+foreach name $names {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
   dict set inputs $name [file normalize $::env($name)]
 }
-foreach name {HOLD_DEF HOLD_SPEF_FF HOLD_SPEF_SS HOLD_SDC} {
+foreach name [lsearch -all -inline -exact -not $names HOLD_RESULTS] {
   if {![file readable [dict get $inputs $name]]} {
     fail "cannot read [dict get $inputs $name] ($name)"
   }
@@ -34,25 +54,37 @@ set ::env(LAYOUT_SDC) [dict get $inputs HOLD_SDC]
 set ::env(LAYOUT_CORNERS) {slow fast}
 source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
 set def_file [dict get $inputs HOLD_DEF]
-set spef_files [dict create slow [dict get $inputs HOLD_SPEF_SS] fast [dict get $inputs HOLD_SPEF_FF]]
 puts "Hold breakdown: layout $def_file"
 
 # Read the layout and parasitics
 if {[catch {read_def $def_file} error]} {
   fail "cannot read the layout: $error"
 }
-dict for {corner file} $spef_files {
-  if {[catch {tee -quiet -variable messages [list read_spef -corner $corner $file]} error]} {
-    fail "cannot read the $corner parasitics: $error"
-  }
-  set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
-  if {[llength $warnings] > 0} {
-    foreach line [lrange $warnings 0 4] {
-      puts "Hold breakdown: $line"
+if {$parasitics eq "spef"} {
+  set spef_files [dict create slow [dict get $inputs HOLD_SPEF_SS] fast [dict get $inputs HOLD_SPEF_FF]]
+  dict for {corner file} $spef_files {
+    if {[catch {tee -quiet -variable messages [list read_spef -corner $corner $file]} error]} {
+      fail "cannot read the $corner parasitics: $error"
     }
-    fail "[llength $warnings] warnings while reading $file, which may not belong to this layout"
+    set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
+    if {[llength $warnings] > 0} {
+      foreach line [lrange $warnings 0 4] {
+        puts "Hold breakdown: $line"
+      }
+      fail "[llength $warnings] warnings while reading $file, which may not belong to this layout"
+    }
+    puts "Hold breakdown: $corner parasitics $file"
   }
-  puts "Hold breakdown: $corner parasitics $file"
+} else {
+  # Estimate the wires from the placement, as the clock tree stage does after its tree
+  # That stage reads the constraints as built with the estimate of its first reading already in place, and the SDC
+  # picks its port reference register on that estimate.
+  unset -nocomplain ::clock_tree_built
+  if {[catch {read_constraints} error]} {
+    fail $error
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }
 
 # Read the func constraints
@@ -63,6 +95,70 @@ if {[catch {read_constraints} error]} {
 }
 set_propagated_clock [all_clocks]
 puts "Hold breakdown: constraints $sdc_file"
+
+# Check that a clock tree stands between each clock port and its sinks
+# Before the tree the registers, clock gates and macros hang on the port's own net, which would be timed as one
+# unbuffered net.
+set tree_cells 0
+set tree_ports 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![$source is_top_level_port]} {
+      continue
+    }
+    incr tree_ports
+    set nets [list [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]]
+    if {$nets eq "NULL"} {
+      fail "clock port [get_full_name $source] is not connected"
+    }
+    set seen [dict create]
+    set depth 0
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {$pin in {NULL ""}} {
+            fail "the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the clock tree"
+          }
+          set instance [$pin instance]
+          if {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
+            incr tree_cells
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          } elseif {$depth == 0} {
+            fail "no clock tree, [get_full_name $pin] is on the net of clock port [get_full_name $source]"
+          }
+        }
+      }
+      set nets $next
+      incr depth
+    }
+    if {$depth < 2} {
+      fail "no clock tree, nothing but the port's net behind clock port [get_full_name $source]"
+    }
+  }
+}
+if {$tree_ports == 0} {
+  fail "no clock of the constraints comes from a port"
+}
+
+# Estimate the wires again, now with the constraints as built
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+  puts "Hold breakdown: parasitics estimated at placement, clock wires on $clock_wire_layer,\
+    $tree_cells buffers and inverters ahead of the clock gates and sinks"
+}
 
 # Delay cells and hold buffers
 proc is_padding {instance master} {
@@ -356,7 +452,7 @@ foreach macro $macros {
     }
   }
 }
-puts "Hold breakdown: [llength [lsearch -all -index 2 -exact $rows path]] hold paths broken down"
+puts "Hold breakdown: [llength [lsearch -all -index 2 -exact $rows path]] hold paths broken down$source_note"
 
 # Group inputs by capture clock
 set clock_inputs [dict create]
@@ -441,11 +537,15 @@ foreach cell [get_fanin -to $macro_inputs -flat -only_cells] {
 # Write the tables
 set report [file join $results_dir hold_breakdown.txt]
 set handle [open $report w]
-puts $handle "Hold breakdown of the macro inputs, func mode, fast corner"
+puts $handle "Hold breakdown of the macro inputs, func mode, fast corner$source_note"
 puts $handle ""
 puts $handle "Layout       $def_file"
-puts $handle "Parasitics   FF [dict get $spef_files fast]"
-puts $handle "             SS [dict get $spef_files slow]"
+if {$parasitics eq "spef"} {
+  puts $handle "Parasitics   FF [dict get $spef_files fast]"
+  puts $handle "             SS [dict get $spef_files slow]"
+} else {
+  puts $handle "Parasitics   estimated at placement, no SPEF (platform wire RC, clock wires on $clock_wire_layer)"
+}
 puts $handle "Constraints  $sdc_file"
 puts $handle ""
 set shown [expr {$worst_count == 1 ? "worst input" : "$worst_count worst inputs"}]
@@ -564,4 +664,4 @@ puts $handle ""
 puts $handle "The layout holds $layout_padding padding cells, $fanin_padding in the fan-in of the macro inputs and [dict size $all_cells] on their worst hold paths."
 puts $handle "Distinct counts each padding cell once, where the paths of several inputs share it."
 close $handle
-puts "Hold breakdown: written $report"
+puts "Hold breakdown: written $report$source_note"
