@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+.PHONY: all ci ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts congestion-map trial-paths synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
@@ -413,6 +413,35 @@ check_floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 power-sources: $(LAYOUT_DIR)/2_floorplan.def
 	@$(PYTHON) flow/scripts/power_sources.py --def $< --config $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/power_sources.log; \
 	status=$$?; grep '^Power sources' $(LAYOUT_DIR)/power_sources.log; exit $$status
+
+# Named path classes of a placed or clock-tree stage, on wires estimated from the placement: the two fixed paths,
+# the codebook write, the filter's reads and the PRB power transfer, with the distance each path runs
+TRIAL_STAGE ?= 3_place
+TRIAL_DEF ?= $(LAYOUT_DIR)/$(TRIAL_STAGE).def
+TRIAL_RESULTS ?= $(REPORTS_DIR)/trial_paths_$(TRIAL_STAGE)
+
+trial-paths:
+	@mkdir -p $(TRIAL_RESULTS)
+	@TRIAL_DEF=$(abspath $(TRIAL_DEF)) TRIAL_SDC=$(abspath $(FUNC_SDC)) TRIAL_RESULTS=$(abspath $(TRIAL_RESULTS)) \
+	$(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
+	openroad -threads 4 -no_init -no_splash -exit flow/scripts/trial_paths.tcl > $(TRIAL_RESULTS)/trial_paths.log 2>&1; \
+	status=$$?; grep '^Trial paths: [a-z_0-9]*:\|^Trial paths: PASS\|^Trial paths: FAIL' $(TRIAL_RESULTS)/trial_paths.log; \
+	grep -q '^Trial paths: PASS$$' $(TRIAL_RESULTS)/trial_paths.log || status=1; \
+	exit $$status
+
+# Congestion map of a saved stage: the router's table, its map for each routing cell and a picture
+CONGESTION_STAGE ?= 3_place
+CONGESTION_RESULTS ?= $(REPORTS_DIR)/congestion_$(CONGESTION_STAGE)
+
+congestion-map: $(LAYOUT_DIR)/$(CONGESTION_STAGE).def
+	@mkdir -p $(CONGESTION_RESULTS)
+	@CONGESTION_DEF=$(abspath $<) CONGESTION_IMAGE=$(abspath $(CONGESTION_RESULTS))/congestion.png \
+	CONGESTION_REPORT=$(abspath $(CONGESTION_RESULTS))/congestion.rpt \
+	$(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) QT_QPA_PLATFORM=offscreen \
+	openroad -gui -threads 4 -no_init -no_splash -exit flow/scripts/congestion_map.tcl \
+	  > $(CONGESTION_RESULTS)/congestion.log 2>&1; status=$$?; \
+	grep '^Congestion: \(Total\|map\|saved\|FAIL\)' $(CONGESTION_RESULTS)/congestion.log; \
+	grep -q '^Congestion: saved' $(CONGESTION_RESULTS)/congestion.log || status=1; exit $$status
 
 # Picture of the placement
 place_image: $(LAYOUT_DIR)/place.png

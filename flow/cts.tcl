@@ -98,12 +98,56 @@ puts [format "Clock: registers at %.1f ps on average, %.1f ps a buffer stage" $t
 # halfway, which splits a long way into two short wires with gentle edges.
 set macro_target [expr {$target - $macro_clock_advance}]
 puts [format "Clock: macro clock pins aimed at %.1f ps, %.1f ps before the registers" $macro_target $macro_clock_advance]
-set earliest [expr {$macro_target - 2.5 * $stage_delay}]
-set latest [expr {$macro_target - 0.5 * $stage_delay}]
+set aims [dict create]
+foreach iterm $macro_clock_pins {
+  dict set aims $iterm $macro_target
+}
+
+# With macro_clock_reference set to inputs, aim each macro before the registers that launch into its inputs
+# The advance buys hold at the macro inputs only against those registers. Where they sit on early leaves, an aim
+# taken from the mean of all registers leaves a macro almost level with them, and hold repair pads every input.
+# No aim comes earlier than the latest register less the skew limit and macro_skew_guard.
+if {[info exists macro_clock_reference] && $macro_clock_reference eq "inputs"} {
+  set floor [expr {[lindex [lsort -real $register_arrivals] end] - $clock_max_skew + $macro_skew_guard}]
+  foreach iterm $macro_clock_pins {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin_iterm [$inst getITerms] {
+      set mterm [$pin_iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$pin_iterm getNet] ne "NULL" &&
+          $pin_iterm ni $macro_clock_pins} {
+        lappend inputs [get_pins [$inst getName]/[$mterm getName]]
+      }
+    }
+    set launch {}
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin ne ""} {
+        lappend launch [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    if {[llength $launch] == 0} {
+      error "Clock: no register launches into [$inst getName]"
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$launch] / [llength $launch]}]
+    set aim [expr {max($mean - $macro_clock_advance, $floor)}]
+    dict set aims $iterm $aim
+    puts [format "Clock: %s/%s aimed at %.1f ps, %d launch registers at %.1f ps on average" [$inst getName] \
+      [[$iterm getMTerm] getName] $aim [llength $launch] $mean]
+  }
+}
+# A chain starts at a branch this many buffer stages before its aim (macro_branch_window), one to two by default
+set branch_window {2.5 0.5}
+if {[info exists macro_branch_window]} {
+  set branch_window $macro_branch_window
+}
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster $clock_buffer]
 set chains {}
 foreach iterm $macro_clock_pins {
+  set aim [dict get $aims $iterm]
+  set earliest [expr {$aim - [lindex $branch_window 0] * $stage_delay}]
+  set latest [expr {$aim - [lindex $branch_window 1] * $stage_delay}]
   lassign [pin_center $iterm] pin_x pin_y
   set nearest ""
   foreach branch $branch_pins {
@@ -144,7 +188,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set early {}
   foreach iterm $chains {
-    if {[late_arrival $iterm] < $macro_target - 0.25 * $stage_delay} {
+    if {[late_arrival $iterm] < [dict get $aims $iterm] - 0.25 * $stage_delay} {
       lappend early $iterm
     }
   }

@@ -152,6 +152,56 @@ if {$floorplan_plan eq "wide"} {
   set occasion_height [[$occasion getMaster] getHeight]
   set slot_south [expr {$core_south + $codebook_height}]
   place_on_tracks $occasion $core_west [expr {($slot_south + $power_y - $occasion_height) / 2}] MY up down
+
+  # Keep the logic that launches into each macro's inputs beside its pins
+  # In the turned outline the placer drew the codebook write registers and a filtered-power macro's update
+  # registers 38 to 49 um away toward the ingest and the ranker, so the macro inputs ran long wires from far
+  # registers. Each macro's input cone (its launch registers and the gates after them) goes into a region, a band
+  # macro_input_band deep along the pin edge and as tall as the macro; other cells may stand there too.
+  if {[info exists macro_input_band]} {
+    set band [expr {int($macro_input_band * $dbu)}]
+    foreach macro [concat $codebook_macros $occasion_macros $power_macros] {
+      set cone {}
+      foreach iterm [$macro getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins -quiet [string map {\\ \\\\} [$macro getName]]/[$mterm getName]]
+        if {$pin eq ""} {
+          error "Floorplan: no timing pin for [$macro getName]/[$mterm getName]"
+        }
+        foreach cell [get_fanin -to $pin -flat -only_cells] {
+          lappend cone [get_full_name $cell]
+        }
+      }
+      set box [$macro getBBox]
+      if {[$macro getOrient] in {MY R180}} {
+        set x0 [$box xMax]
+        set x1 [expr {min([$box xMax] + $band, $core_east)}]
+      } else {
+        set x0 [expr {max([$box xMin] - $band, $core_west)}]
+        set x1 [$box xMin]
+      }
+      set name [string map {. _ [ _ ] _ \\ {}} [$macro getName]]
+      set region [odb::dbRegion_create $block ${name}_inputs]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+      set group [odb::dbGroup_create $region ${name}_inputs]
+      set members 0
+      foreach cell_name [lsort -unique $cone] {
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+          continue
+        }
+        $region addInst $inst
+        $group addInst $inst
+        incr members
+      }
+      puts [format "Floorplan: %d cells of the input cone of %s in a band of %.1f x %.1f um" $members [$macro getName] \
+        [expr {double($x1 - $x0) / $dbu}] [expr {double([$box yMax] - [$box yMin]) / $dbu}]]
+    }
+  }
 } else {
   # Place the codebook macros in the west corners, mirrored so that their pins face their columns
   set codebook_height [[[lindex $codebook_macros 0] getMaster] getHeight]
