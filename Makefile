@@ -429,19 +429,20 @@ trial-paths:
 	grep -q '^Trial paths: PASS$$' $(TRIAL_RESULTS)/trial_paths.log || status=1; \
 	exit $$status
 
-# Congestion map of a saved stage: the router's table, its map for each routing cell and a picture
+# Congestion map of a saved stage: the router's table, its map for each routing cell and a picture of the map
 CONGESTION_STAGE ?= 3_place
 CONGESTION_RESULTS ?= $(REPORTS_DIR)/congestion_$(CONGESTION_STAGE)
 
 congestion-map: $(LAYOUT_DIR)/$(CONGESTION_STAGE).def
 	@mkdir -p $(CONGESTION_RESULTS)
-	@CONGESTION_DEF=$(abspath $<) CONGESTION_IMAGE=$(abspath $(CONGESTION_RESULTS))/congestion.png \
-	CONGESTION_REPORT=$(abspath $(CONGESTION_RESULTS))/congestion.rpt \
+	@CONGESTION_DEF=$(abspath $<) CONGESTION_REPORT=$(abspath $(CONGESTION_RESULTS))/congestion.rpt \
 	$(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) QT_QPA_PLATFORM=offscreen \
 	openroad -gui -threads 4 -no_init -no_splash -exit flow/scripts/congestion_map.tcl \
 	  > $(CONGESTION_RESULTS)/congestion.log 2>&1; status=$$?; \
-	grep '^Congestion: \(Total\|map\|saved\|FAIL\)' $(CONGESTION_RESULTS)/congestion.log; \
-	grep -q '^Congestion: saved' $(CONGESTION_RESULTS)/congestion.log || status=1; exit $$status
+	grep '^Congestion: \(Total\|map\|FAIL\)' $(CONGESTION_RESULTS)/congestion.log; \
+	grep -q '^Congestion: map written' $(CONGESTION_RESULTS)/congestion.log || status=1; \
+	test $$status -eq 0 && $(PYTHON) flow/scripts/congestion_image.py --map $(CONGESTION_RESULTS)/congestion.rpt.csv \
+	  --out $(CONGESTION_RESULTS)/congestion.png
 
 # Picture of the placement
 place_image: $(LAYOUT_DIR)/place.png

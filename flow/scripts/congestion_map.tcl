@@ -1,10 +1,11 @@
-# Congestion map of a placed layout: global routing and a picture of the router's congestion
+# Congestion map of a placed layout: the router's table and its congestion for each routing cell
+# flow/scripts/congestion_image.py draws the map.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] config.tcl]
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
-foreach name {CONGESTION_DEF CONGESTION_IMAGE CONGESTION_REPORT} {
+foreach name {CONGESTION_DEF CONGESTION_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Congestion: FAIL, $name is not set"
     exit 1
@@ -38,24 +39,10 @@ foreach line $table {
   puts "Congestion: $line"
 }
 
-# Write the router's congestion of each routing cell, then draw it over the cells and macros
+# Write the router's congestion of each routing cell
 # The map is filled only in a session with the GUI (openroad -gui, offscreen).
 if {[catch {gui::dump_heatmap Routing $::env(CONGESTION_REPORT).csv} error]} {
   puts "Congestion: FAIL, no congestion map: $error"
   exit 1
 }
 puts "Congestion: map written to $::env(CONGESTION_REPORT).csv"
-# Draw the router's congestion over the cells and macros
-set options {}
-foreach {control value} {
-  Nets/Power false
-  Nets/Ground false
-  Nets/Signal false
-  Nets/Clock false
-  Instances/Physical/* false
-  {Heat Maps/Routing Congestion} true
-} {
-  lappend options -display_option [list $control $value]
-}
-save_image -width 1000 {*}$options $::env(CONGESTION_IMAGE)
-puts "Congestion: saved $::env(CONGESTION_IMAGE)"
