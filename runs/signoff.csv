@@ -26,3 +26,17 @@ bega_bse_fast,setup_slack_ns,0.014659
 bega_bse_fast,synth_cells,43945
 bega_bse_fast,timed_endpoints,61850
 bega_bse_fast,wire_length_um,318825
+bega_bse_wide,bench_cycles_per_vector,8
+bega_bse_wide,cell_area_um2,7885.67
+bega_bse_wide,cell_power_mw,10.5666
+bega_bse_wide,core_area_um2,25340.3
+bega_bse_wide,die_area_um2,26754
+bega_bse_wide,excepted_endpoints,0
+bega_bse_wide,exceptions,1
+bega_bse_wide,hold_slack_ns,0.005189
+bega_bse_wide,period_ns,1
+bega_bse_wide,power_mw,38.928
+bega_bse_wide,setup_slack_ns,0.032879
+bega_bse_wide,synth_cells,43588
+bega_bse_wide,timed_endpoints,61850
+bega_bse_wide,wire_length_um,315113
