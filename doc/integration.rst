@@ -17,7 +17,8 @@ Speed grades
 ============
 
 From release 1.3 the macro comes in two grades from the same RTL, with the
-same LEF and the same ports, pins, outline and power pins. Pick the grade by
+same LEF and the same ports, pins, outline and power pins (release 1.4 adds a
+third level with another footprint, below). Pick the grade by
 the chip's clock and use its timing models:
 
 .. list-table::
@@ -83,6 +84,90 @@ figures come from its sign-off run (``runs/2026-12-24-fast-closure.rst``,
 ``runs/2026-12-24-release-1.3.rst``). Its clock tree is built as the 1.0 GHz
 grade's, with the macro clock pins 50 ps early; balance the chip's tree to
 the registers' range of the grade that you place.
+
+The wide derivative
+===================
+
+From release 1.4 a third level, ``bega_bse_wide``, lays out the same RTL at
+1.0 GHz in another footprint, for a chip that places two instances side by
+side in one row with the extraction block south of the row and the
+beam-management processor north of it. Its function, ports, port names, clock,
+port budgets (350 ps on ``s_axis``, 500 ps on ``m_axis``, 500 ps on ``rst_n``
+and the scan ports in func, 2 ns in shift) and constraints are those of
+``bega_bse``; only the footprint and the pin edges differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``bega_bse``, ``bega_bse_fast``
+     - ``bega_bse_wide``
+   * - Footprint
+     - 138.834 x 192.78 um
+     - 192.78 x 138.78 um
+   * - Abstract
+     - ``views/bega_bse.lef``
+     - ``views/bega_bse_wide.lef``
+   * - Timing models
+     - per grade (above)
+     - ``views/bega_bse_wide_ss.lib``, ``views/bega_bse_wide_ff.lib``
+       (libraries ``bega_bse_wide_ss``, ``bega_bse_wide_ff``)
+   * - South edge
+     - scan pins
+     - ``s_axis_*`` (103) and ``rst_n`` beside ``s_axis_tready``, in the middle
+   * - North edge
+     - ``clk`` at the centre
+     - ``clk`` at the centre, ``m_axis_*`` (66) beside it, and east of those
+       ``scan_en``, ``scan_in[*]``, ``scan_out[*]`` (33)
+   * - West and east edges
+     - ingest and report pins
+     - no pins
+
+The signal pins are on M5, 0.024 x 0.084 um at the die edge: the ingest pins
+0.384 um apart around the middle of the south edge, the report pins 0.384 um
+apart around ``clk`` at the north centre, and the scan pins 2.304 um apart from
+about 113 um east. The east and west edges carry no pins, so the row can abut
+one instance's east edge to the other's west edge; the abstract blocks every
+layer over the footprint, as ``bega_bse``'s does.
+
+**Cell name.** Both abstracts and all three sets of timing models describe a
+cell named ``bega_bse``, because a chip holds one footprint of the block. A
+library that holds both footprints, such as a shared IP folder, must keep them
+apart (separate folders or library lists per chip): reading
+``views/bega_bse.lef`` and ``views/bega_bse_wide.lef`` into one session
+defines ``bega_bse`` twice, and the second definition wins. Use the wide
+level's abstract only with its own models, and the released abstract only with
+the models of its grade.
+
+**Power.** The supply pins VDD and VSS are the M9 straps, 2.0 um wide and
+10.8 um apart per rail, running north to south. The IR analysis feeds the block
+where the derivative chip lands on them, by the rule of ``bega_bse``: every
+third strap of each rail, starting with the second from the west, at 24, 72
+and 120 um above the die's south edge, 18 points a rail:
+
+.. code-block:: text
+
+   VDD straps at x = 20.36, 52.76, 85.16, 117.56, 149.96, 182.36 um
+   VSS straps at x = 14.96, 47.36, 79.76, 112.16, 144.56, 176.96 um
+   points on each at y = 24, 72, 120 um
+
+``signoff/bega_bse_wide.toml`` holds the same points, and ``make power-sources``
+checks them against the floorplan. Fed there, the block's own static drop is
+1.46% on VDD and 1.37% on VSS (limit 2%), with the worst point at the 1R1W on
+the west edge. On the workload at the typical corner the macro takes
+38.93 mW, of which the cells take 10.57 mW and the macros 28.36 mW (an
+estimate, as for the other levels). Budget the chip's grid to keep the
+rest of the 2% from the bumps to these points. Figures from the record run of
+commit 0af124f (``runs/2026-12-25-wide-signoff.rst``).
+
+**Clock.** ``clk`` enters at the north centre. At SS the registers see the
+clock 234.2 to 261.4 ps after the pin and the macro clock pins 187.7 to
+224.9 ps (73.6 ps of skew); at FF 132.3 to 155.0 ps and 110.2 to 133.3 ps.
+Balance the chip's tree to the registers' range.
+
+**Scan.** The 16 chains start and end at the north edge, next to their pins;
+the order of each chain is written to ``build/wide/layout/4_cts.chains``.
 
 Changes in release 1.2
 ======================

@@ -1244,3 +1244,192 @@ to 305.7 ps and the macro pins at 240.0 to 257.5 ps at SS (65.7 ps of skew),
 and the typical corner the cells take 12.5 mW and the macro 43.0 mW in all
 (estimate). The records are ``runs/2026-12-24-fast-baseline.rst`` and
 ``runs/2026-12-24-fast-closure.rst``.
+
+Release 1.4: the wide derivative
+================================
+
+Release 1.4 adds a third level, ``bega_bse_wide``, for a second chip that
+places two instances side by side in one row, with the extraction block along
+the row's south side and the beam-management processor north of it. It lays
+out the same RTL, with the same clock, ports, port budgets, modes and
+constraints as ``bega_bse``, in an outline whose north and south edges are the
+long ones. ``bega_bse`` and ``bega_bse_fast`` stay as release 1.3 has them:
+``make signoff`` compares both final DEFs with committed checksums, and CI
+compares both synthesized netlists and placed DEFs with theirs.
+
+Outlines
+--------
+
+The outline of the requirements, with the west and east edges long, the ingest
+pins west, the report pins east and the clock at the north centre, stays the
+outline of the two released levels. The derivative chip requires another one,
+and this section records it as that chip's requirement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``bega_bse``, ``bega_bse_fast``
+     - ``bega_bse_wide`` (derivative chip)
+   * - Die
+     - 138.834 x 192.78 um, west and east edges long
+     - 192.78 x 138.78 um, north and south edges long
+   * - Core
+     - 2,491 sites by 698 rows, 134.514 x 188.46 um
+     - 3,490 sites by 498 rows, 188.46 x 134.46 um
+   * - Ingest pins and ``rst_n`` (104)
+     - west, middle
+     - south, middle, ``rst_n`` beside ``s_axis_tready``
+   * - Report pins (66)
+     - east, middle
+     - north, middle, beside the clock
+   * - ``clk``
+     - north centre
+     - north centre
+   * - Scan pins (33)
+     - south
+     - north, east of the report pins
+   * - Edges without pins
+     - none
+     - east and west, which face the other instance of the row
+
+The east and west edges carry no pins because the row abuts one instance's
+east edge to the other's west edge, and the abstract blocks every layer over
+the macro. The scan pins stand on the north edge for the same reason.
+
+Die, core and utilization
+-------------------------
+
+The die is that of ``bega_bse`` turned, with the core rounded to whole sites
+and rows: 3,490 sites of 0.054 um and 498 rows of 0.27 um give a core of
+188.46 by 134.46 um (25,340 um2), and with the 2.16 um margin on each side the
+die is 192.78 by 138.78 um, 26,754 um2, within the die goal of 26,800 um2. The
+netlist is ``bega_bse``'s, whose cells take 7,491 um2 counted as scan flops, so
+with the macros' 6,202 um2 the floorplan starts at 54.0%, as ``bega_bse``'s
+does. The final layout's utilization is given under Figures.
+
+Macro arrangement
+-----------------
+
+Every macro has its signal pins on M4 along one long side and may be mirrored
+but not turned, so its pins face east or west. The arrangement follows the data
+flow from the ingest pins in the south to the report pins in the north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents, and why
+   * - South-west and south-east corners
+     - Codebook macro 0 (mirrored, pins east) and macro 1 (pins west), each
+       abutted by its array column, so that the codebook read (fixed path 2)
+       stays one short wire from the macro to the column edge
+   * - South middle
+     - The two array columns between the codebook macros, fed by the sample
+       broadcast from the ingest
+   * - West edge, above codebook macro 0
+     - The 1R1W (mirrored, pins east), centred in the slot between codebook
+       macro 0 and the north band, with the accumulate unit beside it; it is
+       35.8 um tall with its halo and fits nowhere on the center line (R7-4)
+   * - North band
+     - The four filtered-power macros as two back-to-back pairs centred at a
+       quarter and three quarters of the core width, 0.5 um apart within a
+       pair, pins facing away from each other toward the filter lanes, with
+       the ranker between the pairs
+   * - North middle
+     - The report FIFO under the report pins, beside the clock pin
+   * - Along each macro's pin edge
+     - A band 10 um deep that holds the macro's input cone, the registers and
+       gates that launch into its inputs, so that every macro input is
+       launched beside its macro
+
+The trial placement (``runs/2026-12-25-wide-trial.rst``) decided two changes
+against the first arrangement. Paired macros whose obstructions stood a few
+nanometres apart broke the spacing rules, so the pairs stand 0.5 um apart. The
+placer drew the codebook write registers 39 and 49 um from their macros toward
+the ingest, and a filtered-power macro's update registers 38 um from its pins,
+so the input-cone bands were added. The placer put the ingest east of the
+middle rather than between the columns, and both correlators beside the
+accumulate unit in the west; every path class of the plan closed with that, and
+the congestion is that of ``bega_bse``'s placement.
+
+Clock plan
+----------
+
+The clock enters at the north centre. The tree, the macro clock chains on the
+register tree and the 50 ps advance of the macro clock pins are those of
+release 1.2, with two settings of this level only. Each macro's clock is aimed
+50 ps before the mean arrival of the registers that launch into its inputs, no
+earlier than the latest register less the 80 ps skew limit and 15 ps. Each
+chain starts from a branch of the ungated tree one to three buffer stages
+ahead of its aim, half a stage further up than in ``bega_bse``, because the
+macros in the south corners are far from the branches and their chains
+otherwise came in 20 to 35 ps after the aim. Insertion and skew are held to
+350 ps and 80 ps over registers and macro clock pins at SS by the clock script.
+
+Power grid
+----------
+
+The grid is ``bega_bse``'s: rails on M1 and M2, the main grid on M8 and M9,
+and straps below M8 only where the grid must reach the rails and the macros'
+M4 pins. The derivative chip lands on every third M9 strap of each rail,
+starting with the second from the west, at points 48 um apart along the strap
+from 24 um above the die's south edge: six straps of each rail and three
+points on each, 18 points a rail. Both codebook macros lie under a point of
+each rail. ``make power-sources`` derives the points from the floorplan by this
+rule and checks them against the sign-off configuration.
+
+Scan
+----
+
+The 16 chains of 741 and 742 flops start and end at the north edge, next to
+their pins: each strip of flops runs south along its west half and back north
+along its east half. The floorplan check reports each chain end's distance to
+its pin and fails a chain whose first or last flop lies in the south half.
+
+Figures
+-------
+
+The figures come from the record run of commit 0af124f
+(``runs/2026-12-25-wide-signoff.rst``); the trial placement and the closure runs are in
+``runs/2026-12-25-wide-trial.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``bega_bse`` (release 1.2)
+     - ``bega_bse_wide``
+   * - Setup at SS, hold at FF (func)
+     - +19.5 ps, +8.6 ps
+     - +32.9 ps, +5.2 ps
+   * - ``rst_n`` to ``s_axis_tready`` at SS
+     - +59.7 ps
+     - +60.3 ps
+   * - Clock at SS: registers, macro pins, skew
+     - 254.8 to 286.4 ps, 224.7 to 249.0 ps, 61.6 ps
+     - 234.2 to 261.4 ps, 187.7 to 224.9 ps, 73.6 ps
+   * - Threshold mix (LVT, RVT, SLVT)
+     - 20.5%, 73.6%, 5.9%
+     - 15.1%, 79.7%, 5.1%
+   * - Cell area, utilization, placed cells
+     - 7,886.9 um2, 55.9%, 47,877
+     - 7,885.7 um2, 55.9%, 47,820
+   * - Delay cells
+     - 1,613
+     - 1,447
+   * - Cells' power on the workload at TT
+     - 10.854 mW
+     - 10.567 mW (target 12.97 mW)
+   * - Static IR drop, VDD and VSS
+     - 1.10%, 1.01%
+     - 1.46%, 1.37%
+
+The insertion falls from 286.4 to 261.4 ps, as the shorter way from the north
+centre to the farthest registers leads one to expect. The skew rises from 61.6
+to 73.6 ps, because the macro clocks are aimed at their own launch registers
+(Clock plan). The worst IR drop lies at the 1R1W in both levels; the wide
+level's higher figure was not analysed further, and both stay under 2%.

@@ -152,7 +152,7 @@ keeps the aim and starts the chains 1 to 3 stages ahead: the codebook macros arr
 their launch registers at FF, their inputs need 19 and 155 delay cells instead of 532, and the clock
 script passes at every corner. The filtered-power macros 0 and 3, whose pins face the outer edges,
 still arrive after their launch registers (no-derate difference -7.8 to +0.9 and -10.0 to -1.0 ps)
-and are padded, 19 and 16 cells.
+and are padded: 26 and 25 delay cells, 19 and 16 of them at ``wd_in``.
 
 Run 5 (commit 0af124f)
 ----------------------
