@@ -13,7 +13,8 @@ ECO, and R3-4, which release 1.2 takes up. The plan review of release 1.2 added
 R4-1 to R4-4, and the review of release 1.1 R4-5. The plan's changes after the
 first 1.2 layout were reviewed again from the requirements and the plan alone,
 which added R5-1 to R5-11. The review of release 1.2 added R6-1, and the plan
-review of release 1.3 R6-2 to R6-7. Each row gives the failing case, its severity, the change made to the
+review of release 1.3 R6-2 to R6-7. The review of release 1.3 added R7-1 to R7-3, and the plan
+review of release 1.4 R7-4 to R7-12. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
@@ -484,4 +485,121 @@ its runs or its run record have been seen to pass.
      - None in the limits: ``cells`` stays twice the plan in both levels, and
        the cell report holds the plan.
      - ``make cell-report`` in ``make signoff`` for both levels.
+     - passes
+   * - R7-1
+     - The ECO stage compares a hold slack in seconds with a margin in ps, so
+       it always pads and routes again; corrected, it would copy the
+       recovered database and both released final DEFs would change.
+     - low
+     - None now: the comparison stays as released, and the README lists the
+       fault. It is corrected at the next release that lays out both released
+       levels again.
+     - The README's open list; ``make layout-checksum`` of both released levels
+       in ``make signoff`` and ``make build-checksums`` in CI, which show the
+       stage still behaving as released.
+     - open: kept as released
+   * - R7-2
+     - The table-gate case was meant to run by name in the locked bench, which
+       accepts only its eleven runs.
+     - low
+     - The case stays in its extra bench, which counts outside a release only.
+       At a release the control mutants are 17 of 20, with both table-gate
+       survivors alive there.
+     - The extra bench's mutant run (19 of 20) and the release run's figure,
+       both stated in the README.
+     - open: kept as released
+   * - R7-3
+     - No checksum held the fast level's released layout, so a shared-script
+       change could move it while its models pass within 1%.
+     - medium
+     - ``views/bega_bse_fast.def.sha256`` holds the final DEF of a clean
+       rebuild of 90027f8 (equal to the 1.3 release run's), committed before
+       any other change of release 1.4, and ``make signoff`` compares it.
+     - ``make layout-checksum LEVEL=bega_bse_fast``, seen to fail on a DEF
+       with one changed byte (commit 72663f4).
+     - passes
+   * - R7-4
+     - The 1R1W (35.8 um with its halo) fits nowhere on the over-full center
+       line of the wide outline.
+     - medium
+     - The 1R1W stands at the west edge in the slot above codebook macro 0,
+       with the accumulate unit beside it.
+     - The wide trial placement's record, with its congestion map and unit
+       picture (``runs/2026-12-25-wide-trial.rst``).
+     - passes
+   * - R7-5
+     - A shared-script edit for the wide level could move a released layout,
+       and nothing in CI would see it.
+     - medium
+     - CI compares the synthesized netlist and the placed DEF of both released
+       levels with ``views/LEVEL.build.sha256`` (``make build-checksums``). A
+       landing that changes a later stage's input also brings a passing
+       ``make layout-checksum`` of both released levels and says so.
+     - ``make build-checksums`` in ``make ci``, seen to fail on a placed DEF
+       with one byte added (commit e8fab2a); the commit messages of 72e6e50
+       and 0af124f.
+     - passes
+   * - R7-6
+     - Scan pins on the east edge would face the other instance of the row,
+       whose abstract blocks every layer.
+     - medium
+     - The wide level's scan pins stand on the north edge east of the report
+       pins, and its east and west edges carry no pin.
+     - ``make check_floorplan LEVEL=bega_bse_wide`` (pin sides, east and west
+       edges empty), in CI.
+     - passes
+   * - R7-7
+     - The scan script's chains start and end at the south edge, 130 um or
+       more from north-edge scan pins.
+     - low
+     - The wide level's chains start and end at the north edge
+       (``scan_chain_edge``), and the floorplan check reports each chain end's
+       distance to its pin and fails a chain end in the south half.
+     - ``make check_floorplan LEVEL=bega_bse_wide`` and the scan shift
+       simulation on the routed netlist in ``make signoff``.
+     - passes
+   * - R7-8
+     - A shared netlist without a design file of its own leaves no route for
+       an RTL change of the wide level.
+     - medium
+     - ``designs/bega_bse_wide.json`` is the level's own. While it equals
+       ``design.json`` the level lays out ``bega_bse``'s netlist and takes its
+       bench results; any difference gives it its own synthesis and bench run.
+     - ``make design-inputs`` and the wide level's placed-netlist proof in CI.
+     - passes
+   * - R7-9
+     - The hold at the macro inputs cannot be broken down at placement, since
+       its clock terms exist only after the tree.
+     - low
+     - The clock-tree stage writes ``4_cts_tree.def`` before any repair, and
+       ``make hold-breakdown-cts`` breaks the hold down by term there, on
+       estimated wires.
+     - The breakdowns in ``runs/2026-12-25-wide-trial.rst``.
+     - passes
+   * - R7-10
+     - A fix of a layout stage from the 1.3 review (R7-1) would move both
+       released layouts.
+     - low
+     - Such a fix stays off for the released levels unless it lands with their
+       new views, records and checksums; none was made.
+     - The checksums of R7-3 and R7-5.
+     - passes
+   * - R7-11
+     - ``make signoff --release`` is rejected by make, and an open wide target
+       would fail the whole release run.
+     - low
+     - The command is ``make signoff SIGNOFF_FLAGS=--release``. A level named
+       in ``OPEN_LEVELS`` is judged without ``--release``, with its pending
+       list, while the released levels keep it.
+     - The release record (``runs/2026-12-25-release-1.4.rst``): no level was
+       open, so all three were judged with ``--release``.
+     - passes
+   * - R7-12
+     - The wide level's outline and pin edges depart from the requirements'
+       outline.
+     - low
+     - The outline and pin edges are the derivative chip's requirement, and
+       the specification records both outlines; the released levels keep the
+       requirements' outline.
+     - *Bega-BSE specification*, section Release 1.4: the wide derivative, subsection Outlines.
      - passes

@@ -41,3 +41,10 @@ fast_run2,2026-12-24,before ad63f24,eco,,,,2,,,,"recovery judged without the por
 fast_run3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"recovery and ECO judged without the port path: 2827 more cells to RVT after routing; timing-only sign-off passes, setup +14.7 ps; LVT 23.0% RVT 65.8% SLVT 11.2%"
 fast_record3,2026-12-24,ad63f24,signoff,0.0,0.0,8.2,0,0,14232,48065,"--record run of run 3: SIGNOFF PASS 29 passed, setup +14.7 ps (ranker), 1675 delay cells, cells 12.526 mW of 43.017 mW, IR 1.19/1.09%; all 9 own-script parts pass; 37 min"
 release_1_3,2026-12-24,90027f8,signoff,0.0,0.0,8.2,0,0,14232,48065,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse (30 passed, DEF equal to release 1.2's) and bega_bse_fast (30 passed, setup +14.7 ps, hold +8.2 ps); every own script passed on both; 78 min"
+wide_run1,2026-12-25,before 72e6e50,final,0.0,0.0,0.7,0,225,,47453,"first wide arrangement; paired filtered-power macros 0.064 and 0.016 um apart: 225 metal-spacing markers between their obstructions; flow setup +8.2 ps"
+wide_run2,2026-12-25,72e6e50,signoff,0.0,0.0,9.8,0,0,7887.4,47754,"pairs 0.5 um apart; sign-off failed electrical on one pin (delay cell 39 um from codebook 0 wd_in[68], 330.9 ps slew); setup +27.6 ps; write registers 39 and 49 um from their macros"
+wide_run3,2026-12-25,before 0af124f,final,,,,0,0,,,"input cone of each macro in a 10 um band along its pin edge: registers beside the macros; 1862 delay cells, 532 at the codebook inputs; macro chains 20 to 35 ps after their aim"
+wide_run4,2026-12-25,before 0af124f,final,,,,0,0,,,"macro clocks aimed at their launch registers, chains from a branch 1.5 to 3.5 stages ahead: clock script failed, skew 90.0 ps at SS and 12 tree pins over 68 ps"
+wide_run5,2026-12-25,0af124f,final,0.0,0.0,0.3,0,0,,47820,"the same aim, chains 1 to 3 stages ahead: clock script passes, skew 73.6 ps; 1447 delay cells; flow setup +23.4 ps"
+wide_record,2026-12-25,0af124f,signoff,0.0,0.0,5.2,0,0,7885.7,47820,"--record run: SIGNOFF PASS 29 passed, setup +32.9 ps, hold +5.2 ps FF, cells 10.567 mW of 38.928 mW, IR 1.46/1.37%; all 8 own-script parts pass; 30 min"
+release_1_4,2026-12-25,0d1e3ce,signoff,0.0,0.0,5.2,0,0,7885.7,47820,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse (30 passed, DEF equal to release 1.2's), bega_bse_fast (30 passed, DEF equal to release 1.3's) and bega_bse_wide (30 passed, setup +32.9 ps, hold +5.2 ps); every own script passed on each; 99.6 min"
