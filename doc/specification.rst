@@ -1433,3 +1433,66 @@ centre to the farthest registers leads one to expect. The skew rises from 61.6
 to 73.6 ps, because the macro clocks are aimed at their own launch registers
 (Clock plan). The worst IR drop lies at the 1R1W in both levels; the wide
 level's higher figure was not analysed further, and both stay under 2%.
+
+Release 1.5: the 256x128 derivative
+===================================
+
+Release 1.5 adds a fourth level, ``bega_bse_256x128``, for a chip whose memory
+set holds the filtered-power memory as a 256 x 128 macro (``fakeram_256x128``,
+16.72 x 84 um, one 128-bit word, no write mask). That memory set is the
+derivative chip's requirement. The level keeps the function, clock, ports,
+outline, pins and LEF of ``bega_bse``, so the chip places it where ``bega_bse``
+would stand, and it holds the filtered power in two macros instead of four,
+five macros in all. One define, ``BSE_POWER_256X128``, in the level's design
+file (``designs/bega_bse_256x128.json``) selects the two-macro memory in the
+filter. The three released levels are built without it and stay as release
+1.4 has them.
+
+Memory map
+----------
+
+Macro j (j = 0, 1) holds the words of the filtered-power macros 2j (bits 63 to
+0) and 2j + 1 (bits 127 to 64) of ``bega_bse`` at the same word address. The
+filtered power P of user u and beam b therefore lies in macro b / 32, at word
+u x 4 + (b / 4) mod 4, in lane 4 x ((b / 16) mod 2) + b mod 4 (bits 16l + 15
+to 16l of the 128-bit word).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Beams of user u
+     - ``bega_bse``
+     - ``bega_bse_256x128``
+     - Word
+   * - 0 to 15
+     - macro 0, lanes 0 to 3
+     - macro 0, lanes 0 to 3
+     - u x 4 + (b / 4) mod 4
+   * - 16 to 31
+     - macro 1, lanes 0 to 3
+     - macro 0, lanes 4 to 7
+     - u x 4 + (b / 4) mod 4
+   * - 32 to 47
+     - macro 2, lanes 0 to 3
+     - macro 1, lanes 0 to 3
+     - u x 4 + (b / 4) mod 4
+   * - 48 to 63
+     - macro 3, lanes 0 to 3
+     - macro 1, lanes 4 to 7
+     - u x 4 + (b / 4) mod 4
+
+The filter reads word k of both macros in the same cycle, so the ranker
+receives the same 256 bits in the same cycles as in ``bega_bse``, and the
+ranker is not changed. Per occasion the two macros read the same 1,024 bits as
+the four of ``bega_bse``, in 8 accesses instead of 16.
+
+Because the macro has no write mask, the write of the measured word also
+writes the other half of the macro's word. In the cycle of that write the
+filter's update registers of both halves hold word k of the user: the measured
+half with its new lanes, and the other half as it was read. The pair writes
+both, so the other half keeps its value. The pair has one address register,
+which loads for a read or for the write of either half. A cleared occasion
+skips the reads and writes every word of both halves with the cleared values,
+as before. After a reset every user starts with ``cleared`` = 1, so no half is
+written back before it holds data.
