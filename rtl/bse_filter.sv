@@ -56,11 +56,22 @@ module bse_filter #(
 
   // macro ports
   logic [MACROS-1:0]           write_next;
+`ifdef BSE_POWER_256X128
+  // macro j holds halves 2j and 2j + 1 of every word
+  localparam int PAIRS = MACROS / 2;
+  logic [PAIRS-1:0]            pair_write_next;
+  logic [PAIRS-1:0]            address_load;
+  logic [PAIRS-1:0]            address_clk;
+  logic [PAIRS-1:0]            macro_chip_enable;
+  logic [PAIRS-1:0]            macro_write_enable;
+  logic [PAIRS-1:0][7:0]       macro_address;
+`else
   logic [MACROS-1:0]           address_load;
   logic [MACROS-1:0]           address_clk;
   logic [MACROS-1:0]           macro_chip_enable;
   logic [MACROS-1:0]           macro_write_enable;
   logic [MACROS-1:0][7:0]      macro_address;
+`endif
   logic [MACROS-1:0][63:0]     macro_read_data;
 
   // data stages, lane l of macro m at [m][l]
@@ -151,10 +162,59 @@ module bse_filter #(
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       write_next[m] = delta_valid & (held_cleared | ((delta_word == held_word) & (held_macro == 2'(m))));
+`ifndef BSE_POWER_256X128
       address_load[m] = read_next | write_next[m];
+`endif
     end
   end
 
+`ifdef BSE_POWER_256X128
+  // write both halves of a word, loading the pair's address for a read or for either half's write
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_write_next[j] = write_next[2 * j] | write_next[2 * j + 1];
+      address_load[j] = read_next | pair_write_next[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      macro_chip_enable <= '0;
+      macro_write_enable <= '0;
+    end else begin
+      macro_chip_enable <= {PAIRS{read_next}} | pair_write_next;
+      macro_write_enable <= pair_write_next;
+    end
+  end
+
+  for (genvar j = 0; j < PAIRS; j++) begin : power_pair
+    bse_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk[j])
+    );
+
+    always_ff @(posedge address_clk[j]) begin
+      if (pair_write_next[j]) begin
+        macro_address[j] <= {held_user, delta_word};
+      end else begin
+        macro_address[j] <= {issue_user, issue_word_next};
+      end
+    end
+
+    // The macro has no write mask. In a write cycle the update register of the other half holds that half's
+    // word as it was read (or zero after a clear), so writing both halves leaves the other half unchanged.
+    bse_sram_power_pair u_sram (
+      .clk          (clk),
+      .chip_enable  (macro_chip_enable[j]),
+      .write_enable (macro_write_enable[j]),
+      .address      (macro_address[j]),
+      .write_data   ({update_data[2 * j + 1], update_data[2 * j]}),
+      .read_data    ({macro_read_data[2 * j + 1], macro_read_data[2 * j]})
+    );
+  end
+`else
   always_ff @(posedge clk) begin
     if (reset_local) begin
       macro_chip_enable <= '0;
@@ -164,8 +224,10 @@ module bse_filter #(
       macro_write_enable <= write_next;
     end
   end
+`endif
 
   for (genvar m = 0; m < MACROS; m++) begin : power_bank
+`ifndef BSE_POWER_256X128
     bse_clock_gate u_address_gate (
       .clk         (clk),
       .enable      (address_load[m]),
@@ -190,6 +252,7 @@ module bse_filter #(
       .read_data    (macro_read_data[m])
     );
 
+`endif
     // register the macro output
     bse_clock_gate u_read_gate (
       .clk         (clk),
