@@ -10,7 +10,7 @@
 # bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF;
 # bega_bse_wide lays it out at 1.0 GHz in the die of bega_bse turned, with its own LEF.
 LEVELS := bega_bse bega_bse_fast bega_bse_wide
-RELEASED_LEVELS := bega_bse bega_bse_fast
+RELEASED_LEVELS := bega_bse bega_bse_fast bega_bse_wide
 LEVEL ?= bega_bse
 ifeq ($(LEVEL),bega_bse)
 BUILD_DIR := build
@@ -232,6 +232,8 @@ ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
 else ifeq ($(LEVEL),bega_bse_fast)
 LEVEL_PARTS := cell-power slvt-hops layout-checksum
+else ifeq ($(LEVEL),bega_bse_wide)
+LEVEL_PARTS := cell-power layout-checksum
 else
 LEVEL_PARTS := cell-power
 endif
@@ -277,7 +279,7 @@ layout-checksum:
 	fi
 
 # A released level's synthesized netlist and placed DEF against the checksums of its release
-# Each line of the file holds a sha256, a path under the level's build folder and where the figure comes from.
+# Each line of the file holds a sha256, a path from the project's root and where the figure comes from.
 BUILD_CHECKSUMS ?= views/$(LEVEL).build.sha256
 
 build-checksums: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
@@ -285,14 +287,18 @@ build-checksums: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
 	@status=0; count=0; \
 	while read -r expected path origin; do \
 	  count=$$((count + 1)); \
-	  if [ ! -f "$(BUILD_DIR)/$$path" ]; then \
-	    echo "Build checksums: FAIL, $(BUILD_DIR)/$$path is missing"; status=1; continue; \
+	  case " $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def " in \
+	    (*" $$path "*) ;; \
+	    (*) echo "Build checksums: FAIL, $$path is neither $(SYNTH_NETLIST) nor $(LAYOUT_DIR)/3_place.def"; status=1; continue;; \
+	  esac; \
+	  if [ ! -f "$$path" ]; then \
+	    echo "Build checksums: FAIL, $$path is missing"; status=1; continue; \
 	  fi; \
-	  actual=$$(sha256sum < "$(BUILD_DIR)/$$path" | cut -d' ' -f1); \
+	  actual=$$(sha256sum < "$$path" | cut -d' ' -f1); \
 	  if [ "$$expected" = "$$actual" ]; then \
-	    echo "Build checksums: PASS, $(BUILD_DIR)/$$path is that of $$origin ($$(echo $$actual | cut -c1-16))"; \
+	    echo "Build checksums: PASS, $$path is that of $$origin ($$(echo $$actual | cut -c1-16))"; \
 	  else \
-	    echo "Build checksums: FAIL, $(BUILD_DIR)/$$path has sha256 $$actual, $$origin had $$expected"; status=1; \
+	    echo "Build checksums: FAIL, $$path has sha256 $$actual, $$origin had $$expected"; status=1; \
 	  fi; \
 	done < $(BUILD_CHECKSUMS); \
 	test $$count -eq 2 || { echo "Build checksums: FAIL, $(BUILD_CHECKSUMS) holds $$count lines, not 2"; status=1; }; \
