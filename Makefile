@@ -54,6 +54,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 CHECKS_DIR := $(BUILD_DIR)/checks
 REPORTS_DIR := $(BUILD_DIR)/reports
 SETTINGS_FILES := flow/config.tcl $(LEVEL_SETTINGS)
+MACRO_MASTERS := fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
 PYTHON ?= python3
 
 all: place
@@ -135,7 +136,7 @@ define merge_gds
 	$(KLAYOUT_PYTHON) flow/scripts/merge_gds.py --def $(1)/6_final.def \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,$(CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach macro,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach flavour,$(CELL_FLAVOURS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --allow-empty 'fakeram.*|fakeregfile.*' --out $(1)/6_final.gds > $(1)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(1)/6_final_gds.log; exit 1; }
@@ -330,7 +331,7 @@ fixed-paths:
 DELAY_CELL_MAX ?= 2000
 DELAY_DEF ?= $(LAYOUT_DIR)/6_final.def
 REPORT_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 delay-cells:
 	@mkdir -p $(REPORTS_DIR)
@@ -455,6 +456,7 @@ place_image: $(LAYOUT_DIR)/place.png
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/place_image.log 2>&1
 
 # Picture of the final layout
@@ -462,6 +464,7 @@ final_image: $(LAYOUT_DIR)/final.png
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
 
 # Picture of the routed layout for the README, committed with this rule as its generator
@@ -475,6 +478,7 @@ endif
 
 readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl
 	LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $(LAYOUT_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	  openroad -no_init -no_splash -exit flow/readme_image.tcl > $(LAYOUT_DIR)/readme_image.log 2>&1
 
 # Floorplan picture for the README, committed with this rule as its generator
@@ -482,7 +486,7 @@ floorplan_image: $(LAYOUT_DIR)/6_final.def flow/scripts/floorplan_image.py
 	$(KLAYOUT_PYTHON) flow/scripts/floorplan_image.py --def $< \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,$(CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach macro,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --out doc/images/floorplan.png > $(LAYOUT_DIR)/floorplan_image.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/floorplan_image.log; exit 1; }
 	@grep '^Floorplan image:' $(LAYOUT_DIR)/floorplan_image.log

@@ -16,7 +16,9 @@ set macro_halo {2.16 1.08}
 set site_name asap7sc7p5t
 set tap_distance 25
 
-# Macros
+# Macros, and the clock pins that the clock-tree stage expects on them
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+set macro_clock_pin_count 8
 set occasion_macro_x 0.60
 set power_stack_gap 0.5
 

@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $macro_clock_pins] != 8} {
-  error "Clock: [llength $macro_clock_pins] macro clock pins found, 8 expected"
+if {[llength $macro_clock_pins] != $macro_clock_pin_count} {
+  error "Clock: [llength $macro_clock_pins] macro clock pins found, $macro_clock_pin_count expected"
 }
 
 # Take the macro clock pins off the clock net

@@ -1,13 +1,16 @@
 # Layout picture
 
 source [file join [file dirname [file normalize [info script]]] config.tcl]
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 
 # Read the views and the layout
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $threshold_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
+foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)

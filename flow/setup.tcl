@@ -13,7 +13,6 @@ set sdc_file $::env(LAYOUT_SDC)
 file mkdir $results_dir
 
 # Read technology, cells and macros
-set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $threshold_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

@@ -15,10 +15,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the macros by 10%, twice the cells' figure, because they have a typical view only.
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
 
 # Leave scan_en free, so that its tree to every SE pin is timed from the port budget below.
 # With no case value, the flops' functional inputs are timed at the shift period as well.
