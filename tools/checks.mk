@@ -11,7 +11,12 @@ SIMULATOR ?= poppy
 
 CELL_MODEL_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CLOCK_GATE_MODEL := tb/cells/ICGx1_ASAP7_75t_L.v
-MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v
+
+# Take the level's macros and defines from its design file
+CHECK_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("macros") or []))' 2>/dev/null)
+CHECK_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
+MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),tb/macros/$(macro).v)
+MISSING_MODELS := $(filter-out $(wildcard $(MACRO_MODELS)),$(MACRO_MODELS))
 
 SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 SCAN_FALLBACK ?= no
@@ -26,6 +31,12 @@ XPROP_RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 XPROP_RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
 
 .PHONY: scan-sim xprop-sim
+
+# $(call check_models,WORD): stop unless every macro of the design file has its model
+define check_models
+	@test -n "$(CHECK_MACROS)" || { echo "$(1) FAIL: no macros in $(DESIGN_JSON)"; exit 1; }
+	@test -z "$(MISSING_MODELS)" || { echo "$(1) FAIL: no macro model $(MISSING_MODELS)"; exit 1; }
+endef
 
 # $(call copy_netlist,SOURCE,FOLDER): snapshot a netlist and write the cell models that it needs
 define copy_netlist
@@ -49,6 +60,7 @@ endef
 
 # Shift a pattern through every scan chain of a layout netlist
 scan-sim:
+	$(call check_models,SCAN)
 	@mkdir -p $(CHECKS_DIR)/scan
 	@netlist="$(SCAN_NETLIST)"; \
 	if [ ! -f "$$netlist" ] && [ "$(SCAN_FALLBACK)" = yes ]; then \
@@ -62,7 +74,8 @@ scan-sim:
 	cp $(SCAN_CHAINS) $(CHECKS_DIR)/scan/netlist.chains; \
 	$(PYTHON) tb/scan_positions.py --chains $(CHECKS_DIR)/scan/netlist.chains \
 	  --out $(CHECKS_DIR)/scan/scan_positions.svh || { echo "SCAN FAIL: unreadable $(SCAN_CHAINS)"; exit 1; }; \
-	printf '%s\n' +define+SCAN_POSITIONS +incdir+$(CHECKS_DIR)/scan $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) \
+	printf '%s\n' +define+SCAN_POSITIONS $(addprefix +define+,$(CHECK_DEFINES)) +incdir+$(CHECKS_DIR)/scan \
+	  $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) \
 	  $(CHECKS_DIR)/scan/netlist.v tb/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f; \
 	$(call simulate,$(CHECKS_DIR)/scan/sim.log,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,SCAN, \
 	  -nospecify +chains=$(CHECKS_DIR)/scan/netlist.chains +seed=$(SCAN_SEED) $(SCAN_SIM_OPTIONS))
@@ -73,14 +86,16 @@ XPROP_NETLISTS ?= $(XPROP_NETLIST)
 XPROP_BENCH ?= tb/xprop_tb.sv
 
 xprop-sim:
+	$(call check_models,XPROP)
 	@mkdir -p $(CHECKS_DIR)/xprop/rtl
 	@test -n "$(XPROP_RTL_SOURCES)" || { echo "XPROP FAIL: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@for netlist in $(XPROP_NETLISTS); do \
 	  test -f "$$netlist" || { echo "XPROP FAIL: missing $$netlist"; exit 1; }; \
 	done
 	@failed=0; \
-	echo "xprop-sim: RTL of $(DESIGN_JSON)"; \
-	printf '%s\n' $(addprefix +incdir+,$(XPROP_RTL_INCLUDES)) $(XPROP_RTL_SOURCES) $(CLOCK_GATE_MODEL) \
+	echo "xprop-sim: RTL of $(DESIGN_JSON), defines $(or $(CHECK_DEFINES),none), macros $(CHECK_MACROS)"; \
+	printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(addprefix +incdir+,$(XPROP_RTL_INCLUDES)) \
+	  $(XPROP_RTL_SOURCES) $(CLOCK_GATE_MODEL) \
 	  $(MACRO_MODELS) $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl/files.f; \
 	{ $(call simulate,$(CHECKS_DIR)/xprop/rtl/sim.log,$(CHECKS_DIR)/xprop/rtl/files.f,xprop_tb,XPROP, \
 	  +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
@@ -88,7 +103,8 @@ xprop-sim:
 	for netlist in $(XPROP_NETLISTS); do \
 	  index=$$((index + 1)); folder=$(CHECKS_DIR)/xprop/netlist_$$index; mkdir -p $$folder; \
 	  $(call copy_netlist,$$netlist,$$folder,xprop-sim); \
-	  printf '%s\n' $$folder/cells.v $(MACRO_MODELS) $$folder/netlist.v $(XPROP_BENCH) > $$folder/files.f; \
+	  printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $$folder/cells.v $(MACRO_MODELS) $$folder/netlist.v \
+	    $(XPROP_BENCH) > $$folder/files.f; \
 	  { $(call simulate,$$folder/sim.log,$$folder/files.f,xprop_tb,XPROP, \
 	    -nospecify +stimulus=$(XPROP_STIMULUS) +beats=$(XPROP_BEATS)); } || failed=1; \
 	done; \

@@ -11,23 +11,28 @@ EQUIV_PLACE_DIR ?= $(SYNTH_DIR)/eqcheck_place
 SYNTH_NETLIST ?= $(SYNTH_DIR)/bega_bse.synth.v
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+SYNTH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
+SYNTH_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("macros") or []))' 2>/dev/null)
 
 .PHONY: synth equiv-synth equiv-place
 
 synth: $(SYNTH_NETLIST)
 
-# Rebuild when the content of a source or COLUMNS changes, not its date
+# Rebuild when the content of a source, COLUMNS, a define or a macro changes, not its date
 SYNTH_INPUTS := $(SYNTH_SOURCES) $(wildcard $(addsuffix /*.svh,$(SYNTH_INCLUDES))) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC)
 
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ echo "COLUMNS=$(COLUMNS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "COLUMNS=$(COLUMNS)"; echo "DEFINES=$(SYNTH_DEFINES)"; echo "MACROS=$(SYNTH_MACROS)"; \
+	  sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no sources in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(SYNTH_MACROS)" || { echo "synth: no macros in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl -out $(SYNTH_DIR) -columns $(COLUMNS) -sdc $(SYNTH_SDC) \
+	  $(addprefix -macro ,$(SYNTH_MACROS)) $(addprefix -define ,$(SYNTH_DEFINES)) \
 	  $(addprefix -include ,$(SYNTH_INCLUDES)) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h '^synth:\|^Note: \[FLOW-040\]' $(SYNTH_DIR)/synth.log

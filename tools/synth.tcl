@@ -8,6 +8,8 @@ set include_dirs {}
 set sdc_file flow/constraints/bega_bse.func.sdc
 set use_slvt 1
 set leak_price ""
+set macros {}
+set defines {}
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -19,6 +21,8 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -sdc { set sdc_file [lindex $argv [incr i]] }
     -slvt { set use_slvt [lindex $argv [incr i]] }
     -leak_price { set leak_price [lindex $argv [incr i]] }
+    -macro { lappend macros [lindex $argv [incr i]] }
+    -define { lappend defines [lindex $argv [incr i]] }
     default { lappend sources $word }
   }
 }
@@ -27,6 +31,7 @@ if {[llength $sources] == 0} {
 }
 file mkdir $out_dir
 puts "synth: top $top, COLUMNS $columns, [llength $sources] sources, output in $out_dir"
+puts "synth: macros {$macros}, defines {$defines}"
 
 set_thread_count 4
 
@@ -50,7 +55,6 @@ if {$use_slvt} {
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 # Read the macros last
-set macros {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
@@ -83,6 +87,9 @@ if {$top ne "bega_bse"} {
 }
 foreach dir $include_dirs {
   lappend rtl_options -include $dir
+}
+foreach define $defines {
+  lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options $sources
 

@@ -12,7 +12,6 @@ import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.realpath(__file__))))
 LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-MACROS = ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"]
 
 
 def corner_libs(vt):
@@ -31,13 +30,12 @@ def log(text):
 
 def read_design(path):
     with open(path) as handle:
-        design = json.load(handle)
-    return design["top"], design["files"], design.get("inc") or []
+        return json.load(handle)
 
 
-def unpack_libraries(folder):
+def unpack_libraries(folder, macros):
     # Give the checker plain Liberty inside the job folder, which it reads without links or packing.
-    names = corner_libs("LVT") + corner_libs("SLVT") + corner_libs("RVT") + [m + ".lib" for m in MACROS]
+    names = corner_libs("LVT") + corner_libs("SLVT") + corner_libs("RVT") + [m + ".lib" for m in macros]
     os.makedirs(folder, exist_ok=True)
     paths = []
     cells = set()
@@ -86,9 +84,15 @@ def main():
     os.makedirs(inputs)
     log(f"folder {work}")
 
-    top, files, include_dirs = read_design(args.design)
-    libraries, cells = unpack_libraries(os.path.join(inputs, "lib"))
-    log(f"{len(libraries)} libraries, {len(cells)} cells")
+    design = read_design(args.design)
+    top = design["top"]
+    macros = design.get("macros") or []
+    defines = design.get("defines") or []
+    if not macros:
+        sys.exit(f"eqcheck job: no macros in {args.design}")
+    libraries, cells = unpack_libraries(os.path.join(inputs, "lib"), macros)
+    log(f"{len(libraries)} libraries, {len(cells)} cells, macros {' '.join(macros)}")
+    log(f"defines {' '.join(defines) or 'none'}")
 
     # Write the reference
     command = ["gatesyn", "ref", "--top", top, "-G", f"COLUMNS={args.columns}", "--threads", "4"]
@@ -96,12 +100,16 @@ def main():
         command += ["--lib", library]
     for port in removed:
         command += ["--remove-port", port]
-    for folder in include_dirs:
+    for folder in design.get("inc") or []:
         command += ["-I", os.path.join(PROJECT, folder)]
+    for define in defines:
+        command += ["-D", define]
     command += ["-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "ref.findings")]
-    command += [os.path.join(PROJECT, f) for f in files]
+    command += [os.path.join(PROJECT, f) for f in design["files"]]
     log("writing the reference")
-    subprocess.run(command, check=True)
+    status = subprocess.run(command).returncode
+    if status != 0:
+        sys.exit(f"eqcheck job: no reference, gatesyn ref exited with {status}")
 
     # Let an unknown value of the reference match anything only where the findings name one
     with open(os.path.join(inputs, "ref.findings")) as handle:
@@ -118,7 +126,7 @@ def main():
 
     # Leave out physical cells that no library times, such as taps
     masters = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", netlist, re.M)) - {"module"}
-    ignored = sorted(m for m in masters if m not in cells and m not in MACROS)
+    ignored = sorted(m for m in masters if m not in cells and m not in macros)
     if ignored:
         log(f"ignoring cells without a model: {', '.join(ignored)}")
 
