@@ -142,17 +142,19 @@ proc find_registers {patterns faults_name} {
   return $found
 }
 
-# Macros that match the pattern, which must match at least one
-proc find_macros {pattern faults_name} {
+# Macros that match the patterns, which together must match at least one
+proc find_macros {patterns faults_name} {
   upvar 1 $faults_name faults
   set found {}
-  foreach cell [get_cells -quiet $pattern] {
-    if {[is_macro $cell]} {
-      dict set found [get_full_name $cell] $cell
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[is_macro $cell]} {
+        dict set found [get_full_name $cell] $cell
+      }
     }
   }
   if {[dict size $found] == 0} {
-    lappend faults "no macro matches $pattern"
+    lappend faults "no macro matches [join $patterns { or }]"
   }
   return $found
 }
@@ -615,7 +617,7 @@ lappend class_names codebook_write
 # control of the filter are not part of it.
 puts "Trial paths: finding filter_reads"
 set class_faults {}
-set power_macros [find_macros u_filter.power_bank*.u_sram.u_macro class_faults]
+set power_macros [find_macros {u_filter.power_bank*.u_sram.u_macro u_filter.power_pair*.u_sram.u_macro} class_faults]
 set from_pins {}
 dict for {macro cell} $power_macros {
   lappend from_pins {*}[output_pins $cell]
@@ -728,6 +730,91 @@ foreach column {1 0} {
   report_hop $name "held power to the next registers of u_accumulate, not part of the class" \
     [time_hop onward [lsort -unique $held_outputs] [dict values $onward_ends]] [dict size $onward_ends]
 }
+
+# Time the classes below after the others, because an earlier class can reorder the rows of equal slack in the
+# endpoint lists of the classes after it.
+
+# Beam sums: each array column's sum registers to the registers of its own correlator that capture them
+foreach column {1 0} {
+  set name beam_sum_column$column
+  puts "Trial paths: finding $name"
+  set class_faults {}
+  set column_prefix "g_column\[$column\].u_array_column."
+  set correlator_prefix "g_column\[$column\].u_correlator."
+  set sum_registers [find_registers [list "${column_prefix}sum_re*" "${column_prefix}sum_im*"] class_faults]
+  set sum_outputs {}
+  foreach cell [dict values $sum_registers] {
+    lappend sum_outputs {*}[output_pins $cell]
+  }
+  set beam_ends [dict create]
+  set other {}
+  dict for {end pin} [fanout_endpoints $sum_outputs] {
+    if {[string first $correlator_prefix $end] == 0} {
+      dict set beam_ends $end $pin
+    } else {
+      lappend other $end
+    }
+  }
+
+  # Check that every sum register reaches the correlator
+  set reaching [dict create]
+  if {[dict size $beam_ends] > 0} {
+    foreach pin [get_fanin -to [dict values $beam_ends] -flat -startpoints_only -trace_arcs all] {
+      set cell_name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $sum_registers $cell_name]} {
+        dict set reaching $cell_name 1
+      }
+    }
+  }
+  if {[dict size $sum_registers] > 0 && [dict size $beam_ends] == 0} {
+    lappend class_faults "$name, no sum register of ${column_prefix}* reaches ${correlator_prefix}*"
+  } elseif {[dict size $reaching] < [dict size $sum_registers]} {
+    lappend class_faults "$name, [expr {[dict size $sum_registers] - [dict size $reaching]}] sum registers reach no register of ${correlator_prefix}*"
+  }
+  puts "Trial paths:   $name, [dict size $sum_registers] sum registers to [dict size $beam_ends] endpoints in\
+    [string trimright $correlator_prefix .], [left_out $other]"
+  lappend faults {*}$class_faults
+  report_class $name [list [list "array column to correlator" $sum_outputs $beam_ends]] faults
+  lappend class_names $name
+}
+
+# Filter writes: the filter's update registers to the write data of the filtered-power macros
+puts "Trial paths: finding filter_writes"
+set class_faults {}
+set update_registers [find_registers {u_filter.power_bank*.update_stored*} class_faults]
+set update_outputs {}
+foreach cell [dict values $update_registers] {
+  lappend update_outputs {*}[output_pins $cell]
+}
+set write_data_pins [dict create]
+dict for {macro cell} $power_macros {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[string match wd_in* [pin_role $pin]]} {
+      dict set write_data_pins [get_full_name $pin] $pin
+    }
+  }
+}
+set write_data_ends [dict create]
+set other {}
+dict for {end pin} [fanout_endpoints $update_outputs] {
+  if {[dict exists $write_data_pins $end]} {
+    dict set write_data_ends $end $pin
+  } else {
+    lappend other $end
+  }
+}
+if {[dict size $write_data_pins] == 0} {
+  lappend class_faults "filter_writes, no write-data pin (wd_in) of a filtered-power macro found"
+} elseif {[dict size $write_data_ends] == 0} {
+  lappend class_faults "filter_writes, the update registers reach no write-data pin of the filtered-power macros"
+} elseif {[dict size $write_data_ends] < [dict size $write_data_pins]} {
+  lappend class_faults "filter_writes, [expr {[dict size $write_data_pins] - [dict size $write_data_ends]}] write-data pins are not driven from the update registers"
+}
+puts "Trial paths:   filter_writes, [dict size $update_registers] update registers to [dict size $write_data_ends] of\
+  [dict size $write_data_pins] write-data pins of [dict size $power_macros] macros, [left_out $other]"
+lappend faults {*}$class_faults
+report_class filter_writes [list [list "update registers" $update_outputs $write_data_ends]] faults
+lappend class_names filter_writes
 
 if {[llength $faults] > 0} {
   fail $faults
