@@ -2,14 +2,15 @@
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts congestion-map trial-paths synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+.PHONY: all ci ci-chain-main ci-chain-fast ci-chain-256x128 ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts congestion-map trial-paths synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
 # Levels
 # bega_bse is the 1.0 GHz grade of release 1.2; bega_bse_fast lays out the same RTL at 1.1 GHz behind the same LEF;
-# bega_bse_wide lays it out at 1.0 GHz in the die of bega_bse turned, with its own LEF.
-LEVELS := bega_bse bega_bse_fast bega_bse_wide
+# bega_bse_wide lays it out at 1.0 GHz in the die of bega_bse turned, with its own LEF; bega_bse_256x128 holds the
+# filtered power in two 256 x 128 macros, behind the LEF of bega_bse.
+LEVELS := bega_bse bega_bse_fast bega_bse_wide bega_bse_256x128
 RELEASED_LEVELS := bega_bse bega_bse_fast bega_bse_wide
 LEVEL ?= bega_bse
 ifeq ($(LEVEL),bega_bse)
@@ -36,6 +37,11 @@ EQUIV_PLACE_DIR := $(BUILD_DIR)/equiv_place
 else
 DESIGN_JSON := $(LEVEL_DESIGN_JSON)
 endif
+else ifeq ($(LEVEL),bega_bse_256x128)
+BUILD_DIR := build/256x128
+DESIGN_JSON := designs/bega_bse_256x128.json
+FUNC_SDC := flow/constraints/bega_bse.func.sdc
+LEVEL_SETTINGS := flow/config_256x128.tcl
 else
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
@@ -55,6 +61,9 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 REPORTS_DIR := $(BUILD_DIR)/reports
 SETTINGS_FILES := flow/config.tcl $(LEVEL_SETTINGS)
 MACRO_MASTERS := fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+ifeq ($(LEVEL),bega_bse_256x128)
+MACRO_MASTERS := fakeram7_64x256 fakeram_256x128 fakeregfile_128x64
+endif
 PYTHON ?= python3
 
 all: place
@@ -164,11 +173,13 @@ clock_report:
 
 # Continuous integration
 # The model, then for each level the function checks, the flow through placement with its targets, the placed
-# netlist's proof and the early sign-off. The levels share the RTL and the bench, so the mutants run once; the
-# wide level also shares bega_bse's netlist and bench results while its design file is the same design. The
-# released levels' synthesized netlists and placed DEFs are compared with the checksums of their releases.
+# netlist's proof and the early sign-off. bega_bse and the derivative, whose define changes the RTL, run the
+# mutants and coverage; the fast level shares bega_bse's RTL, and the wide level also its netlist and bench results
+# while its design file is the same design. The released levels' synthesized netlists and placed DEFs are compared
+# with the checksums of their releases. Three chains run side by side, each check at CI_JOBS jobs: bega_bse and then
+# the wide level, which takes its netlist, beside the fast level and the derivative.
 CI_JOBS ?= 8
-ifeq ($(LEVEL),bega_bse)
+ifneq ($(filter $(LEVEL),bega_bse bega_bse_256x128),)
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 else ifeq ($(DESIGN_JSON)-$(LEVEL),design.json-bega_bse_wide)
 FUNCTION_CHECKS ?= lock,design
@@ -179,8 +190,22 @@ ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
 CI_CHECKSUMS := build-checksums
 endif
 
+CI_CHAIN_JOBS ?= 4
+
 ci: model-test
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory ci-level LEVEL=$(level) &&) true
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-chain-main ci-chain-fast ci-chain-256x128; status=$$?; \
+	echo "ci: three chains, exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-chain-main:
+	$(MAKE) --no-print-directory ci-level LEVEL=bega_bse CI_JOBS=$(CI_CHAIN_JOBS)
+	$(MAKE) --no-print-directory ci-level LEVEL=bega_bse_wide CI_JOBS=$(CI_CHAIN_JOBS)
+
+ci-chain-fast:
+	$(MAKE) --no-print-directory ci-level LEVEL=bega_bse_fast CI_JOBS=$(CI_CHAIN_JOBS)
+
+ci-chain-256x128:
+	$(MAKE) --no-print-directory ci-level LEVEL=bega_bse_256x128 CI_JOBS=$(CI_CHAIN_JOBS)
 
 ci-level: design-inputs signoff-function place $(CI_CHECKSUMS) check_floorplan power-sources equiv-place signoff-early
 
@@ -316,7 +341,7 @@ fixed-paths:
 	@mkdir -p $(FIXED_RESULTS)
 	@FIXED_DEF=$(abspath $(FIXED_DEF)) FIXED_SPEF=$(abspath $(FIXED_SPEF)) \
 	FIXED_SDC_FUNC=$(abspath $(FUNC_SDC)) FIXED_SDC_SHIFT=$(abspath $(FIXED_SHIFT_SDC)) \
-	FIXED_RESULTS=$(abspath $(FIXED_RESULTS)) \
+	FIXED_RESULTS=$(abspath $(FIXED_RESULTS)) $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	openroad -threads 4 -no_init -no_splash -exit flow/scripts/fixed_paths.tcl > $(FIXED_RESULTS)/fixed_paths.log 2>&1; \
 	status=$$?; \
 	grep '^Fixed paths:' $(FIXED_RESULTS)/fixed_paths.log; \
@@ -344,9 +369,9 @@ delay_cell_image:
 
 # The cells' power on the workload at the typical corner, by group and kind, from the sign-off run's power report
 # The 1.0 GHz target is the first 1.2 layout's 16.959 mW less the cuts that its report names
-# (runs/2026-12-24-baseline-1.2.rst). The wide derivative keeps it, because its chip budgets the same power per
+# (runs/2026-12-24-baseline-1.2.rst). Both derivatives keep it, because their chips budget the same power per
 # instance. The 1.1 GHz grade's power has no limit and is only reported.
-ifneq ($(filter $(LEVEL),bega_bse bega_bse_wide),)
+ifneq ($(filter $(LEVEL),bega_bse bega_bse_wide bega_bse_256x128),)
 CELL_POWER_TARGET ?= 12.97
 endif
 POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
@@ -363,7 +388,7 @@ hold-breakdown:
 	@mkdir -p $(REPORTS_DIR)/hold
 	HOLD_DEF=$(abspath $(DELAY_DEF)) HOLD_SPEF_FF=$(abspath $(HOLD_SIGNOFF)/parasitics/FF.spef) \
 	HOLD_SPEF_SS=$(abspath $(HOLD_SIGNOFF)/parasitics/SS.spef) HOLD_SDC=$(abspath $(FUNC_SDC)) \
-	HOLD_RESULTS=$(abspath $(REPORTS_DIR)/hold) \
+	HOLD_RESULTS=$(abspath $(REPORTS_DIR)/hold) $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	openroad -threads 4 -no_init -no_splash -exit flow/scripts/hold_breakdown.tcl > $(REPORTS_DIR)/hold/hold_breakdown.log 2>&1 \
 	  || { tail -5 $(REPORTS_DIR)/hold/hold_breakdown.log; exit 1; }
 	@tail -1 $(REPORTS_DIR)/hold/hold_breakdown.log
@@ -422,7 +447,8 @@ power-sources: $(LAYOUT_DIR)/2_floorplan.def
 	status=$$?; grep '^Power sources' $(LAYOUT_DIR)/power_sources.log; exit $$status
 
 # Named path classes of a placed or clock-tree stage, on wires estimated from the placement: the two fixed paths,
-# the codebook write, the filter's reads and the PRB power transfer, with the distance each path runs
+# the codebook write, the filter's reads and writes, the PRB power transfer and the beam-sum hop of each column,
+# with the distance each path runs
 TRIAL_STAGE ?= 3_place
 TRIAL_DEF ?= $(LAYOUT_DIR)/$(TRIAL_STAGE).def
 TRIAL_RESULTS ?= $(REPORTS_DIR)/trial_paths_$(TRIAL_STAGE)
@@ -472,8 +498,10 @@ ifeq ($(LEVEL),bega_bse)
 LAYOUT_PICTURE ?= doc/images/layout.png
 else ifeq ($(LEVEL),bega_bse_fast)
 LAYOUT_PICTURE ?= doc/images/layout_fast.png
-else
+else ifeq ($(LEVEL),bega_bse_wide)
 LAYOUT_PICTURE ?= doc/images/layout_wide.png
+else
+LAYOUT_PICTURE ?= doc/images/layout_256x128.png
 endif
 
 readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl

@@ -70,11 +70,18 @@ proc macros_of {master_name} {
   }
   return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+# A level with power_macro_master set holds the filtered power in two 128-bit macros instead of four 64-bit ones
 set codebook_macros [macros_of fakeram7_64x256]
-set power_macros [macros_of fakeram_256x64]
 set occasion_macros [macros_of fakeregfile_128x64]
-if {[llength $codebook_macros] != 2 || [llength $power_macros] != 4 || [llength $occasion_macros] != 1} {
-  error "Floorplan: expected 2 codebook, 4 filtered-power and 1 occasion macros"
+if {[info exists power_macro_master]} {
+  set power_macros [macros_of $power_macro_master]
+  set power_count 2
+} else {
+  set power_macros [macros_of fakeram_256x64]
+  set power_count 4
+}
+if {[llength $codebook_macros] != 2 || [llength $power_macros] != $power_count || [llength $occasion_macros] != 1} {
+  error "Floorplan: expected 2 codebook, $power_count filtered-power and 1 occasion macros"
 }
 
 # Place a macro with its lower-left corner near x y, with its pins on M4 tracks and their outer edge on an M5 track
@@ -221,10 +228,17 @@ if {$floorplan_plan eq "wide"} {
   set power_height [$power_master getHeight]
   set gap [expr {int($power_stack_gap * $dbu)}]
   set power_x [expr {$core_east - $power_width}]
-  place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
-  place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
-  place_on_tracks [lindex $power_macros 2] $power_x [expr {$core_south + $power_height + $gap}] R0 down up
-  place_on_tracks [lindex $power_macros 3] $power_x $core_south R0 down up
+  if {$power_count == 2} {
+    # Each 128-bit macro stands where a pair stood. Macro 1 is mirrored north to south, so that the read pins of
+    # both face the report pins and the ranker, and the write and address pins lie at the corners.
+    place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
+    place_on_tracks [lindex $power_macros 1] $power_x $core_south MX down up
+  } else {
+    place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
+    place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
+    place_on_tracks [lindex $power_macros 2] $power_x [expr {$core_south + $power_height + $gap}] R0 down up
+    place_on_tracks [lindex $power_macros 3] $power_x $core_south R0 down up
+  }
 }
 check_macros floorplan
 

@@ -22,7 +22,7 @@ PIN_GROUPS = {
     "scan": r"scan_(en|in\[\d+\]|out\[\d+\])",
 }
 
-# Expectations of each floorplan plan (setting floorplan_plan)
+# Expectations of each floorplan plan (setting floorplan_plan, with power_macro_master where a level sets it)
 # Each macro master lists one slot per instance, taken by the instances in order of their centre from west to
 # east: the side that its pins must face and the region check that it must pass.
 PLANS = {
@@ -37,6 +37,27 @@ PLANS = {
             "fakeram_256x64": [("west", "east edge")] * 4,
         },
         "macro_group": "stacks",
+        "power_master": "fakeram_256x64",
+        "stack_count": 2,
+        "pin_sides": {"ingest": "west", "report": "east", "clock": "north", "scan": "south"},
+        "reset_edge": "west",
+        "empty_edges": (),
+        "scan_east_of_report": False,
+        "chain_end_half": None,
+    },
+    # bega_bse_256x128: the outline, pins and arrangement of bega_bse, with one 128-bit macro where each pair stood
+    "released, fakeram_256x128": {
+        "long_side": "north-south",
+        "aspect": 1.4,
+        "sites_rows": None,
+        "macros": {
+            "fakeram7_64x256": [("east", "west corner")] * 2,
+            "fakeregfile_128x64": [("west", "centre east")],
+            "fakeram_256x128": [("west", "east edge")] * 2,
+        },
+        "macro_group": "stacks",
+        "power_master": "fakeram_256x128",
+        "stack_count": 1,
         "pin_sides": {"ingest": "west", "report": "east", "clock": "north", "scan": "south"},
         "reset_edge": "west",
         "empty_edges": (),
@@ -54,6 +75,7 @@ PLANS = {
             "fakeram_256x64": [("west", "north band"), ("east", "north band")] * 2,
         },
         "macro_group": "pairs",
+        "power_master": "fakeram_256x64",
         "pair_centres": (0.25, 0.75),
         "pin_sides": {"ingest": "south", "report": "north", "clock": "north", "scan": "north"},
         "reset_edge": "south",
@@ -328,11 +350,12 @@ REGIONS = {
 # Arrangement of the filtered-power macros, giving the window that the report pins must stand in
 
 def group_stacks(context, plan):
-    power = sorted(context["boxes"].get("fakeram_256x64", []), key=lambda b: b[1])
+    power = sorted(context["boxes"].get(plan["power_master"], []), key=lambda b: b[1])
     north = [b for b in power if b[1] >= context["middle_y"]]
     south = [b for b in power if b[3] <= context["middle_y"]]
     window = (min(b[1] for b in north) - max(b[3] for b in south)) / DBU if north and south else 0.0
-    report("filtered-power stacks", len(north) == 2 and len(south) == 2 and window >= REPORT_WINDOW_MIN_UM,
+    count = plan["stack_count"]
+    report("filtered-power stacks", len(north) == count and len(south) == count and window >= REPORT_WINDOW_MIN_UM,
            f"{len(north)} north and {len(south)} south of the middle, {window:.1f} um of east edge between them")
     if north and south:
         return {"axis": "y", "low": max(b[3] for b in south), "high": min(b[1] for b in north), "between": "stacks"}
@@ -342,7 +365,7 @@ def group_stacks(context, plan):
 def group_pairs(context, plan):
     core = context["core"]
     width = core[2] - core[0]
-    power = sorted(context["boxes"].get("fakeram_256x64", []), key=lambda b: b[0])
+    power = sorted(context["boxes"].get(plan["power_master"], []), key=lambda b: b[0])
     if len(power) != 4:
         report("filtered-power pairs", False, f"{len(power)} filtered-power macros, want two pairs of two")
         return None
@@ -674,6 +697,8 @@ def main():
     for path in args.config:
         settings.update(read_config(path))
     plan_name = settings.get("floorplan_plan", "released")
+    if "power_macro_master" in settings:
+        plan_name = f"{plan_name}, {settings['power_macro_master']}"
     if plan_name not in PLANS:
         report("floorplan plan", False, f"{plan_name} is not one of {', '.join(PLANS)} (floorplan_plan)")
         return 1

@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $macro_pins] != 8} {
-  puts "Clock: FAIL, [llength $macro_pins] macro clock pins found, 8 expected"
+if {[llength $macro_pins] != $macro_clock_pin_count} {
+  puts "Clock: FAIL, [llength $macro_pins] macro clock pins found, $macro_clock_pin_count expected"
   exit 1
 }
 set macro_names [lmap pin $macro_pins {get_full_name $pin}]

@@ -27,6 +27,7 @@ UNITS = [
 MACROS = [
     (r"u_codebook\.g_macro\[(\d+)\]\.", "codebook {}"),
     (r"u_filter\.power_bank\[(\d+)\]\.", "power {}"),
+    (r"u_filter\.power_pair\[(\d+)\]\.", "power {}"),
     (r"u_accumulate\.u_sums\.", "sums"),
 ]
 
