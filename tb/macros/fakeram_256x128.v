@@ -1,4 +1,4 @@
-// Two-macro filtered-power model
+// Wide filtered-power macro model
 module fakeram_256x128 (
   output reg [127:0] rd_out,
   input      [7:0]   addr_in,
