@@ -14,3 +14,5 @@ ASAP7 hard macro at 1.0 GHz. Its documents are these:
   the runs that cover them.
 * The integration notes give what chip integration needs, such as the power
   connection points and the IR drop of the block.
+* *Bega-BSE release notes* give each release, its commit, what it changed and
+  its records, newest first.
