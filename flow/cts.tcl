@@ -181,6 +181,97 @@ foreach iterm $macro_clock_pins {
     [[$nearest getInst] getName] [[$nearest getMTerm] getName] [expr {double($best) / $dbu}]]
 }
 
+# Give a chain that runs farther than macro_end_buffer_beyond (um) a second buffer beside its macro pin
+# One buffer halfway on such a run drives a long wire into the macro's clock pin, whose edge then passes the
+# clock-path slew limit; the buffer at the pin drives only the pin.
+proc add_end_buffer {iterm index} {
+  global block buffer_master macro_halo macro_end_buffer_beyond dbu
+  if {[$block findInst "clock_macro_buffer_${index}_end"] ne "NULL"} {
+    return
+  }
+  set first [$block findInst "clock_macro_buffer_${index}_0"]
+  lassign [pin_center $iterm] pin_x pin_y
+  lassign [pin_center [$first findITerm A]] x y
+  set run [expr {2 * (abs($x - $pin_x) + abs($y - $pin_y))}]
+  if {$run <= $macro_end_buffer_beyond * $dbu} {
+    return
+  }
+  set inst [$iterm getInst]
+  set macro_box [$inst getBBox]
+  set halo [expr {int([lindex $macro_halo 0] * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set feed [$iterm getNet]
+  set net [odb::dbNet_create $block "clock_macro_net_${index}_end"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_${index}_end"]
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: %s/%s runs %.1f um, a second buffer beside the pin" [$inst getName] \
+    [[$iterm getMTerm] getName] [expr {double($run) / $dbu}]]
+}
+
+# Hang a late chain again from the nearest branch that comes as much earlier as the chain came late
+# A chain that runs a long way to a macro pin in a corner arrives after its aim.
+proc rehang_late_chain {iterm index} {
+  global block aims stage_delay branch_pins dbu
+  set late [expr {[late_arrival $iterm] - [dict get $aims $iterm]}]
+  if {$late <= 0.25 * $stage_delay} {
+    return
+  }
+  set buffer [$block findInst "clock_macro_buffer_${index}_0"]
+  set input [$buffer findITerm A]
+  set wanted [expr {[late_arrival $input] - $late}]
+  lassign [pin_center $iterm] pin_x pin_y
+  set nearest ""
+  foreach branch $branch_pins {
+    set arrival [late_arrival $branch]
+    if {abs($arrival - $wanted) > 0.5 * $stage_delay || [$branch getNet] eq [$input getNet]} {
+      continue
+    }
+    lassign [pin_center $branch] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "Clock: %s/%s %.1f ps late, no branch near %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $late $wanted]
+    return
+  }
+  $input disconnect
+  $input connect [$nearest getNet]
+  lassign [pin_center $nearest] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  puts [format "Clock: %s/%s %.1f ps late, hung again beside %s/%s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $late [[$nearest getInst] getName] [[$nearest getMTerm] getName] \
+    [expr {double($best) / $dbu}]]
+}
+
+# Correct the long and late chains for macro_rehang_rounds rounds, when a level sets it
+if {[info exists macro_rehang_rounds]} {
+  for {set round 1} {$round <= $macro_rehang_rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach iterm $chains {
+      set index [lsearch $chains $iterm]
+      if {[info exists macro_end_buffer_beyond]} {
+        add_end_buffer $iterm $index
+      }
+      estimate_parasitics -placement
+      rehang_late_chain $iterm $index
+    }
+  }
+}
+
 # Lengthen a chain by one buffer at its macro end while its macro is clocked early
 # A lightly loaded buffer takes about half a leaf stage, so a chain stops within that of the mean.
 set halo [expr {int([lindex $macro_halo 0] * $dbu)}]

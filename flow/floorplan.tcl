@@ -229,10 +229,10 @@ if {$floorplan_plan eq "wide"} {
   set gap [expr {int($power_stack_gap * $dbu)}]
   set power_x [expr {$core_east - $power_width}]
   if {$power_count == 2} {
-    # Each 128-bit macro stands where a pair stood. Macro 1 is mirrored north to south, so that the read pins of
-    # both face the report pins and the ranker, and the write and address pins lie at the corners.
-    place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
-    place_on_tracks [lindex $power_macros 1] $power_x $core_south MX down up
+    # Each 128-bit macro stands where a pair stood, in the orientations of power_macro_orients (north, south)
+    lassign $power_macro_orients north_orient south_orient
+    place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] $north_orient down down
+    place_on_tracks [lindex $power_macros 1] $power_x $core_south $south_orient down up
   } else {
     place_on_tracks [lindex $power_macros 0] $power_x [expr {$core_north - $power_height}] R0 down down
     place_on_tracks [lindex $power_macros 1] $power_x [expr {$core_north - 2 * $power_height - $gap}] R0 down down
