@@ -378,7 +378,7 @@ POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
 
 cell-power:
 	@mkdir -p $(REPORTS_DIR)
-	$(PYTHON) flow/scripts/power_groups.py --instances $(POWER_INSTANCES) --def $(DELAY_DEF) \
+	$(PYTHON) flow/scripts/power_groups.py --instances $(POWER_INSTANCES) --def $(DELAY_DEF) --limits signoff/$(LEVEL).limits.toml \
 	  $(if $(CELL_POWER_TARGET),--target-mw $(CELL_POWER_TARGET)) --out $(REPORTS_DIR)/power_groups.tsv
 
 # Hold at the macro inputs at the fast corner, term by term, on the sign-off run's parasitics

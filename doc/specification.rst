@@ -1496,3 +1496,50 @@ which loads for a read or for the write of either half. A cleared occasion
 skips the reads and writes every word of both halves with the cleared values,
 as before. After a reset every user starts with ``cleared`` = 1, so no half is
 written back before it holds data.
+
+Floorplan
+---------
+
+The outline, the pins and the arrangement are those of ``bega_bse``, found by
+the same rules: the die of 138.834 x 192.78 um, the ingest pins and ``rst_n`` on
+the west edge, the report pins in the middle of the east edge, ``clk`` at the
+north centre and the scan pins on the south edge, as ``views/bega_bse.lef`` has
+them. The codebook macros stand in the west corners and the 1R1W in the centre
+east. Each 128-bit macro stands where a pair of 64-bit macros stood: macro 0
+in the north-east corner and macro 1 in the south-east corner, with the
+middle of the east edge free for the report FIFO and its pins.
+
+Both macros face west, toward the filter lane beside them. A wide macro has its
+128 read pins in the lower 37 um of its pin edge, the 128 write pins from 39 to
+76 um and the address, control and clock pins in the top 5 um. Macro 1 is
+mirrored north to south, so that the read pins of both face the report pins
+and the ranker south of the middle, because the read data crosses four
+register stages to the ranker in one cycle each and is the tightest class of
+the filter. The write and address pins lie at the corners. The writes have the
+whole cycle, so the long way from the update registers, which the ranker also
+draws toward the middle, costs no setup. The trial placement kept this
+arrangement against the swapped one, which put the read pins at the corners
+and lost 12.8 ps on the filter reads (``runs/2026-12-25-256x128-trial.rst``).
+
+The power grid, the scan arrangement (16 chains ordered by clock leaf) and the
+IR feed points (16 points a rail, every third M9 strap at a 48 um pitch along
+it) are those of ``bega_bse``.
+
+Clock plan
+----------
+
+The clock plan is that of ``bega_bse``: one ungated tree from ``clk``, the
+macro clock pins taken off the tree and hung on chains of their own, and every
+macro clock aimed 50 ps before the registers' mean arrival at SS, within the
+80 ps skew limit. The derivative has six macro clock pins instead of eight.
+
+Macro 0's clock pin stands in the north-east corner, 67 to 85 um from the
+nearest branch of the tree that comes early enough, and a chain of one buffer
+arrived 30 ps after its aim with a 68 ps edge at the pin. The derivative's
+chains therefore start two to three buffer stages ahead of their aim, a chain
+that still arrives late is hung again from the nearest branch that comes as
+much earlier, and a chain that runs farther than 60 um gets a second buffer
+beside its pin. At the tree, before any repair, the filtered-power clocks then
+stand 21 to 38 ps before the registers that launch into their inputs at FF.
+Aiming each macro at its own launch registers, as the wide level does, moved
+the aims by at most 5 ps and was not taken.

@@ -13,6 +13,20 @@ bega_bse,setup_slack_ns,0.019453
 bega_bse,synth_cells,43588
 bega_bse,timed_endpoints,61850
 bega_bse,wire_length_um,306807
+bega_bse_256x128,bench_cycles_per_vector,8
+bega_bse_256x128,cell_area_um2,7834.29
+bega_bse_256x128,cell_power_mw,10.7132
+bega_bse_256x128,core_area_um2,25350.5
+bega_bse_256x128,die_area_um2,26764.4
+bega_bse_256x128,excepted_endpoints,0
+bega_bse_256x128,exceptions,1
+bega_bse_256x128,hold_slack_ns,0.009208
+bega_bse_256x128,period_ns,1
+bega_bse_256x128,power_mw,33.4261
+bega_bse_256x128,setup_slack_ns,0.022994
+bega_bse_256x128,synth_cells,43500
+bega_bse_256x128,timed_endpoints,61704
+bega_bse_256x128,wire_length_um,310542
 bega_bse_fast,bench_cycles_per_vector,8
 bega_bse_fast,cell_area_um2,7946.86
 bega_bse_fast,core_area_um2,25350.5
