@@ -258,10 +258,8 @@ ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
 else ifeq ($(LEVEL),bega_bse_fast)
 LEVEL_PARTS := cell-power slvt-hops layout-checksum
-else ifeq ($(LEVEL),bega_bse_wide)
-LEVEL_PARTS := cell-power layout-checksum
 else
-LEVEL_PARTS := cell-power
+LEVEL_PARTS := cell-power layout-checksum
 endif
 
 signoff:
@@ -290,7 +288,8 @@ signoff-level: final views
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
 
-# A released level's final layout against the checksum of its release
+# A released level's final layout against the checksum of its release, and the derivative's against that of its
+# --record run, so that the release run shows it is the layout that was recorded
 # A landing that changes that layout on purpose renews the checksum with the views and the record.
 LAYOUT_CHECKSUM ?= views/$(LEVEL).def.sha256
 CHECKSUM_DEF ?= $(LAYOUT_DIR)/6_final.def
