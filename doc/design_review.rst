@@ -14,7 +14,8 @@ R4-1 to R4-4, and the review of release 1.1 R4-5. The plan's changes after the
 first 1.2 layout were reviewed again from the requirements and the plan alone,
 which added R5-1 to R5-11. The review of release 1.2 added R6-1, and the plan
 review of release 1.3 R6-2 to R6-7. The review of release 1.3 added R7-1 to R7-3, and the plan
-review of release 1.4 R7-4 to R7-12. Each row gives the failing case, its severity, the change made to the
+review of release 1.4 R7-4 to R7-12. The review of release 1.4 added R8-1 to R8-3, and the plan review
+of release 1.5 R8-4 to R8-7. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
@@ -602,4 +603,67 @@ its runs or its run record have been seen to pass.
        the specification records both outlines; the released levels keep the
        requirements' outline.
      - *Bega-BSE specification*, section Release 1.4: the wide derivative, subsection Outlines.
+     - passes
+   * - R8-1
+     - The README runs to about 330 lines with two layout pictures and a
+       section for each release.
+     - low
+     - The README opens with the design and one small picture and keeps the
+       release table, the targets by level, what is open and how to build; the
+       release history is in *Bega-BSE release notes*.
+     - The README read from the top after the release 1.5 landing.
+     - passes
+   * - R8-2
+     - The wide level's correlators stand away from their columns, and no
+       trial class measures the beam-sum hop.
+     - low
+     - ``make trial-paths`` has the classes ``beam_sum_column1`` and
+       ``beam_sum_column0``; the released wide layout is not changed.
+     - ``runs/2026-12-25-256x128-trial.rst``: 10.1 and 19.3 um in
+       ``bega_bse``, 14.7 and 36.1 um in the derivative, 60.1 um for column 1
+       of the wide level's placement.
+     - passes
+   * - R8-3
+     - Neither ``make signoff`` nor CI compares the wide level's released
+       layout.
+     - medium
+     - ``views/bega_bse_wide.def.sha256`` from a clean rebuild of 0d1e3ce, a
+       layout-checksum part of the wide level in ``make signoff``, and its
+       placed DEF in ``views/bega_bse_wide.build.sha256`` for CI.
+     - Both comparisons seen failing once on a changed DEF (3c721bf); the
+       release run.
+     - passes
+   * - R8-4
+     - The layout setup names ``bega_bse``'s macro masters and the clock-tree
+       stage expects 8 macro clock pins; generalising them can move a released
+       layout unseen.
+     - medium
+     - ``macro_masters`` and ``macro_clock_pin_count`` are settings with
+       defaults that keep the released inputs; each landing that changes a
+       released level's clock-tree or later input brings the three layout
+       checksums.
+     - ``make layout-checksum`` of all three released levels in 7f5d6ee and
+       4f8139e; the release run.
+     - passes
+   * - R8-5
+     - CI never mutates the derivative's RTL, and a fourth level run after the
+       others would take about 27 minutes.
+     - medium
+     - The derivative runs its own mutants and coverage in CI, and three chains
+       run side by side at four jobs each.
+     - A measured CI run of the four levels from a clean clone (README).
+     - passes
+   * - R8-6
+     - The plan gave ``bega_bse``'s IR feed points as 18 a rail; it has 16.
+     - low
+     - The derivative takes ``bega_bse``'s 16 points a rail.
+     - ``make power-sources LEVEL=bega_bse_256x128``.
+     - passes
+   * - R8-7
+     - The basis of the 0.6 mW figure of each 128-bit macro was stated wrongly.
+     - low
+     - 0.6 mW a macro stays an estimate, the 1.2 mW of the requirements'
+       four 64-bit macros; per occasion the reads take 8 accesses instead of 16
+       and the measured write 128 bits instead of 64.
+     - *Bega-BSE integration notes*, section The 256x128 derivative.
      - passes

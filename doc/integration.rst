@@ -169,6 +169,66 @@ Balance the chip's tree to the registers' range.
 **Scan.** The 16 chains start and end at the north edge, next to their pins;
 the order of each chain is written to ``build/wide/layout/4_cts.chains``.
 
+The 256x128 derivative
+======================
+
+From release 1.5 a fourth level, ``bega_bse_256x128``, serves a chip whose
+memory set holds the filtered-power memory as a 256 x 128 macro
+(``fakeram_256x128``). It has the function, ports, clock, port budgets and
+constraints of ``bega_bse`` and its footprint, pins and abstract, so you place
+it where ``bega_bse`` would stand. Inside, two 128-bit macros hold the filtered
+power instead of four 64-bit ones, five macros in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``bega_bse``
+     - ``bega_bse_256x128``
+   * - Footprint and pins
+     - 138.834 x 192.78 um
+     - the same
+   * - Abstract
+     - ``views/bega_bse.lef``
+     - ``views/bega_bse.lef``, the same file
+   * - Timing models
+     - ``views/bega_bse_ss.lib``, ``views/bega_bse_ff.lib``
+     - ``views/bega_bse_256x128_ss.lib``, ``views/bega_bse_256x128_ff.lib``
+       (libraries ``bega_bse_256x128_ss``, ``bega_bse_256x128_ff``)
+   * - Cell name
+     - ``bega_bse``
+     - ``bega_bse``
+   * - Macros inside
+     - 2 ``fakeram7_64x256``, 4 ``fakeram_256x64``, 1 ``fakeregfile_128x64``
+     - 2 ``fakeram7_64x256``, 2 ``fakeram_256x128``, 1 ``fakeregfile_128x64``
+
+The abstract is the same file, so a chip that holds either level reads the
+same LEF. Read the derivative's timing models with it, never ``bega_bse``'s:
+the two levels are different layouts with different arcs.
+
+**Power.** The supply pins and the IR feed points are those of ``bega_bse``:
+16 points a rail, every third M9 strap of each rail at 24, 72, 120 and
+168 um. Fed there, the block's own static drop is 1.03% on VDD and 0.95% on
+VSS (limit 2%). On the workload at the typical corner the block takes
+33.43 mW: the cells 10.71 mW, and the macros 16.91 mW by their typical-only
+models and 5.8 mW by the figures that the limits state. The macro figures are
+estimates. Each 128-bit macro is stated at 0.6 mW, the 0.3 mW of each of the
+two 64-bit macros that it replaces, so the filtered power stays at 1.2 mW. Per
+occasion the two macros read the same 1,024 bits as the four of ``bega_bse``,
+in 8 accesses instead of 16, and the measured write takes 128 bits instead of
+64, because the macro has no write mask; no memory model of the kit gives the
+energy of either. Figures from the record run of commit 4f8139e
+(``runs/2026-12-25-256x128-signoff.rst``).
+
+**Clock.** ``clk`` enters at the north centre, as for ``bega_bse``. At SS the
+registers see the clock 254.6 to 288.7 ps after the pin and the macro clock
+pins 211.1 to 230.3 ps; at FF 151.0 to 172.7 ps and 129.4 to 138.5 ps.
+Balance the chip's tree to the registers' range.
+
+**Scan.** 16 chains, as in ``bega_bse``; the order of each chain is written to
+``build/256x128/layout/4_cts.chains``.
+
 Changes in release 1.2
 ======================
 

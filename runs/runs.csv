@@ -48,3 +48,10 @@ wide_run4,2026-12-25,before 0af124f,final,,,,0,0,,,"macro clocks aimed at their 
 wide_run5,2026-12-25,0af124f,final,0.0,0.0,0.3,0,0,,47820,"the same aim, chains 1 to 3 stages ahead: clock script passes, skew 73.6 ps; 1447 delay cells; flow setup +23.4 ps"
 wide_record,2026-12-25,0af124f,signoff,0.0,0.0,5.2,0,0,7885.7,47820,"--record run: SIGNOFF PASS 29 passed, setup +32.9 ps, hold +5.2 ps FF, cells 10.567 mW of 38.928 mW, IR 1.46/1.37%; all 8 own-script parts pass; 30 min"
 release_1_4,2026-12-25,0d1e3ce,signoff,0.0,0.0,5.2,0,0,7885.7,47820,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse (30 passed, DEF equal to release 1.2's), bega_bse_fast (30 passed, DEF equal to release 1.3's) and bega_bse_wide (30 passed, setup +32.9 ps, hold +5.2 ps); every own script passed on each; 99.6 min"
+d128_run1,2026-12-25,9358b9c,cts,0.0,0.0,,0,,,45977,"first arrangement (macro 0 R0 north-east, macro 1 MX south-east), bega_bse's clock settings: placement classes pass, congestion 12.09% no overflow; chains to the filtered-power macros 30.5 and 22.3 ps after their aim, 68.4 ps edge at macro 0's clock pin; wd_in hold -4.2 and -4.9 ps at the tree"
+d128_run2,2026-12-25,before 4f8139e,cts,,,,,,,,"chains from a branch 1 to 3 stages ahead: macro 1 on its aim, macro 0 35.4 ps late over an 81 um chain"
+d128_run3,2026-12-25,before 4f8139e,cts,,,,,,,,"run 2 with each macro aimed at its own launch registers: aims within 5 ps of bega_bse's, the same late chains; dropped"
+d128_run4,2026-12-25,before 4f8139e,cts,,,,0,,,,"orientations swapped (macro 0 MX, macro 1 R0): chains short but 17 to 20 ps late, valid fan-out -6.8 ps and filter reads -12.8 ps at placement, codebook 0 clock 40 ps late; dropped"
+d128_run5,2026-12-25,before 4f8139e,cts,,,,,,,,"late chains hung again from an earlier branch: both on their aim, macro 0's chain 84.6 um with a 72.5 ps edge at its pin; clock script fails"
+d128_run6,2026-12-25,4f8139e,final,0.0,0.0,-2.4,0,0,7834.3,47146,"run 5 with a second buffer beside a pin over 60 um away: chains on their aim, every tree pin within 68 ps, every macro input +3.2 ps or more before repair; flow setup +7.2 ps, flow hold -2.4 ps only on rst_n to s_axis_tready; skew 77.6 ps; 1273 delay cells"
+d128_record,2026-12-25,4f8139e,signoff,0.0,0.0,9.2,0,0,7834.3,47146,"--record run: SIGNOFF PASS 29 passed, setup +23.0 ps, hold +9.2 ps FF, worst macro input +13.3 ps, cells 10.713 of 33.426 mW, IR 1.03/0.95%; every own-script part passes; 26 min"
