@@ -10,10 +10,33 @@ synthesis to the whole sign-off run and the project's own checks. The releases a
 Release 1.5
 ===========
 
-Release 1.5 adds the level ``bega_bse_256x128``, which holds the filtered power in two
-``fakeram_256x128`` macros instead of four 64-bit macros and keeps the function, ports, clock, outline,
-pins and LEF of ``bega_bse`` (*Bega-BSE specification*, section Release 1.5: the 256x128 derivative).
-Its commit and release record follow.
+Release 1.5 is commit 54561c5. It adds the level ``bega_bse_256x128`` for a chip whose memory set
+holds the filtered-power memory as a 256 x 128 macro. The level keeps the function, ports, clock,
+outline, pins and LEF of ``bega_bse`` and holds the filtered power in two ``fakeram_256x128`` macros
+instead of four 64-bit ones (*Bega-BSE specification*, section Release 1.5: the 256x128 derivative).
+The final layouts of the three released levels stay those of releases 1.2, 1.3 and 1.4 byte for byte.
+In order:
+
+1. The review of release 1.4: the wide level's final DEF and its placed DEF are compared with
+   checksums from a clean rebuild of 0d1e3ce (R8-3); the macro masters and the expected number of macro
+   clock pins are settings (R8-4), and every landing that touched a released level's clock-tree or
+   later input brought a passing layout checksum of all three released levels (7f5d6ee, 4f8139e);
+   ``make trial-paths`` gets the beam-sum hop of each column and the filter's writes (R8-2); the
+   README is short again, with this document beside it (R8-1).
+2. The define through the flow: synthesis, the equivalence proof, the scan-shift and four-state
+   simulations take the defines and macros of the level's design file. The released netlists stay
+   byte for byte as they were, which CI's build checksums show.
+3. The RTL change: under ``BSE_POWER_256X128`` the filter holds the filtered power in two macros with
+   one address register a pair, and every write takes both halves. The locked bench passes all eleven
+   runs on it, bit-exact; the derivative's mutants are 29 of 30 and 19 of 20 in control logic, and its
+   coverage 100% of lines and 99.4% of branches.
+4. The floorplan of ``bega_bse`` with one 128-bit macro where each pair stood, and the clock chains
+   that reach their aim from the corners (``runs/2026-12-25-256x128-trial.rst``).
+5. The sign-off of the derivative on 4f8139e (``runs/2026-12-25-256x128-signoff.rst``): setup
+   +23.0 ps, hold +9.2 ps, 1,273 delay cells, 7,834.3 um2 of cells, 10.713 mW of cells' power.
+6. CI runs the four levels in three chains side by side and took 13.8 minutes on a clean clone.
+
+The release run is recorded in ``runs/2026-12-25-release-1.5.rst``.
 
 Release 1.4
 ===========

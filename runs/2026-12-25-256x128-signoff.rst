@@ -101,9 +101,7 @@ measured write takes 128 bits instead of 64, because the macro has no write mask
    stated figures                            2 x 2.0 + 0.6 + 4 x 0.3   2 x 2.0 + 0.6 + 2 x 0.6
                                              = 5.8                     = 5.8
 
-``bega_bse``'s model figures here were read from an earlier sign-off of its layout in the working
-build folder, and are not a record; ``runs/2026-12-25-release-1.5.rst`` quotes both levels from the
-release run.
+The release run of 54561c5 gave the same figures for both levels (``runs/2026-12-25-release-1.5.rst``).
 
 What was not checked
 --------------------

@@ -55,3 +55,4 @@ d128_run4,2026-12-25,before 4f8139e,cts,,,,0,,,,"orientations swapped (macro 0 M
 d128_run5,2026-12-25,before 4f8139e,cts,,,,,,,,"late chains hung again from an earlier branch: both on their aim, macro 0's chain 84.6 um with a 72.5 ps edge at its pin; clock script fails"
 d128_run6,2026-12-25,4f8139e,final,0.0,0.0,-2.4,0,0,7834.3,47146,"run 5 with a second buffer beside a pin over 60 um away: chains on their aim, every tree pin within 68 ps, every macro input +3.2 ps or more before repair; flow setup +7.2 ps, flow hold -2.4 ps only on rst_n to s_axis_tready; skew 77.6 ps; 1273 delay cells"
 d128_record,2026-12-25,4f8139e,signoff,0.0,0.0,9.2,0,0,7834.3,47146,"--record run: SIGNOFF PASS 29 passed, setup +23.0 ps, hold +9.2 ps FF, worst macro input +13.3 ps, cells 10.713 of 33.426 mW, IR 1.03/0.95%; every own-script part passes; 26 min"
+release_1_5,2026-12-25,54561c5,signoff,0.0,0.0,9.2,0,0,7834.3,47146,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse, bega_bse_fast and bega_bse_wide (30 passed each, DEFs equal to releases 1.2, 1.3 and 1.4) and bega_bse_256x128 (30 passed, setup +23.0 ps, hold +9.2 ps, DEF equal to its record run); every own script passed on each; 122.8 min"
