@@ -492,7 +492,7 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	  $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
 
-# Picture of the routed layout for the README, committed with this rule as its generator
+# Picture of each level's routed layout (doc/images), committed with this rule as its generator
 ifeq ($(LEVEL),bega_bse)
 LAYOUT_PICTURE ?= doc/images/layout.png
 else ifeq ($(LEVEL),bega_bse_fast)
@@ -508,7 +508,7 @@ readme_image: $(LAYOUT_DIR)/6_final.def flow/readme_image.tcl
 	  $(if $(LEVEL_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LEVEL_SETTINGS))) \
 	  openroad -no_init -no_splash -exit flow/readme_image.tcl > $(LAYOUT_DIR)/readme_image.log 2>&1
 
-# Floorplan picture for the README, committed with this rule as its generator
+# Floorplan picture of bega_bse (doc/images/floorplan.png), committed with this rule as its generator
 floorplan_image: $(LAYOUT_DIR)/6_final.def flow/scripts/floorplan_image.py
 	$(KLAYOUT_PYTHON) flow/scripts/floorplan_image.py --def $< \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
