@@ -11,7 +11,7 @@
 # bega_bse_wide lays it out at 1.0 GHz in the die of bega_bse turned, with its own LEF; bega_bse_256x128 holds the
 # filtered power in two 256 x 128 macros, behind the LEF of bega_bse.
 LEVELS := bega_bse bega_bse_fast bega_bse_wide bega_bse_256x128
-RELEASED_LEVELS := bega_bse bega_bse_fast bega_bse_wide
+RELEASED_LEVELS := bega_bse bega_bse_fast bega_bse_wide bega_bse_256x128
 LEVEL ?= bega_bse
 ifeq ($(LEVEL),bega_bse)
 BUILD_DIR := build
@@ -288,8 +288,8 @@ signoff-level: final views
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
 
-# A released level's final layout against the checksum of its release, and the derivative's against that of its
-# --record run, so that the release run shows it is the layout that was recorded
+# A released level's final layout against the checksum of its release (the derivative's release 1.5 layout is
+# that of its --record run of 4f8139e, which the release run of 54561c5 showed)
 # A landing that changes that layout on purpose renews the checksum with the views and the record.
 LAYOUT_CHECKSUM ?= views/$(LEVEL).def.sha256
 CHECKSUM_DEF ?= $(LAYOUT_DIR)/6_final.def
