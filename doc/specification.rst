@@ -1497,6 +1497,53 @@ skips the reads and writes every word of both halves with the cleared values,
 as before. After a reset every user starts with ``cleared`` = 1, so no half is
 written back before it holds data.
 
+Macro accesses
+--------------
+
+The accesses of the two macros are fixed by the occasion ends, and a bench can
+count them at the macro pins without any port. An access is a clock edge at
+which ``ce_in`` is high; it writes when ``we_in`` is high and reads otherwise.
+For each occasion end of user u that reaches the filter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Occasion
+     - Macro that holds the measured beams, b / 32
+     - The other macro
+   * - History kept
+     - 4 reads, words u x 4 to u x 4 + 3 in ascending order, then 1 write,
+       word u x 4 + (b / 4) mod 4
+     - 4 reads, words u x 4 to u x 4 + 3 in ascending order
+   * - ``cleared``
+     - 4 writes, words u x 4 to u x 4 + 3 in ascending order, no read
+     - 4 writes, words u x 4 to u x 4 + 3 in ascending order, no read
+
+Both macros read the same word at the same edge. The two measured beams
+b = g x 2 and g x 2 + 1 always lie in one word of one macro. These rules follow:
+
+* Each macro is enabled at exactly 4 edges for each occasion end, plus one for
+  the write of a kept history in the macro that holds the measured beams. It is
+  enabled at no other edge, so a run's count of enabled edges, write edges and
+  read edges of each macro follows from its occasion ends alone.
+* The pair's address register loads only for an access: ``addr_in`` changes
+  only at an edge after which ``ce_in`` is high. The one exception is edge
+  r + 3 of a reset (below). The address register is a datapath register
+  without reset, so it still loads there for an access whose enable the reset
+  clears at the same edge.
+* ``ce_in`` and ``we_in`` are control state (Reset), cleared at edge r + 3,
+  where ``rst_n`` is first sampled low at edge r and first sampled high again
+  at edge h. The macro therefore samples ``ce_in`` low at every edge from
+  r + 4 to h + 4, and no access happens in that time. An occasion end whose
+  accesses have not all happened by edge r + 3 loses the rest of them with
+  the rest of the occasion in flight.
+* After the accesses of an occasion end, word u x 4 + (b / 4) mod 4 of macro
+  b / 32 holds the filtered power P of user u and beam b in lane
+  4 x ((b / 16) mod 2) + b mod 4, for every beam b of the user, as the Filter
+  section gives P, and for every user that has had an occasion end since the
+  last reset.
+
 Floorplan
 ---------
 
