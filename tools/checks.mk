@@ -30,7 +30,7 @@ XPROP_BEATS ?= 0
 XPROP_RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 XPROP_RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim pair-sim
 
 # $(call check_models,WORD): stop unless every macro of the design file has its model
 define check_models
@@ -47,12 +47,13 @@ define copy_netlist
 	  --out $(2)/cells.v || { echo "$(3): FAIL, no cell models for $(1)"; exit 1; }
 endef
 
-# $(call simulate,LOG,FILE_LIST,TOP,WORD,OPTIONS): run the simulator, show its progress, demand WORD PASS
+# $(call simulate,LOG,FILE_LIST,TOP,WORD,OPTIONS[,SHOWN]): run the simulator, show its progress, demand WORD PASS
+# SHOWN is the pattern of the log lines to show, the scan and four-state lines by default.
 # The kit's cell models time their paths in specify blocks, so netlists run with -nospecify.
 define simulate
 	start=$$(date +%s); \
 	{ timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(2) --top $(3) --threads $(CHECK_THREADS) $(5); \
-	  echo $$? > $(1).status; } 2>&1 | tee $(1) | grep -E '^(scan|xprop|SCAN|XPROP)|error'; \
+	  echo $$? > $(1).status; } 2>&1 | tee $(1) | grep -E '$(or $(6),^(scan|xprop|SCAN|XPROP)|error)'; \
 	sim_status=$$(cat $(1).status); \
 	echo "$(3): exit $$sim_status after $$(( $$(date +%s) - start )) s, log $(1)"; \
 	grep -q '^$(4) PASS' $(1) && [ "$$sim_status" -eq 0 ]
@@ -110,4 +111,44 @@ xprop-sim:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "xprop-sim: PASS on the RTL and $(XPROP_NETLISTS)"; \
 	else echo "xprop-sim: FAIL"; fi; \
+	exit $$failed
+
+# Run the filtered-power macro access bench on the RTL and each netlist, for each case in PAIR_RUNS
+# PAIR_NETLISTS names the netlists, the synthesized one by default. The bench's monitor is bound to the
+# macro model, so the same bench runs on every hierarchy.
+PAIR_NETLISTS ?= $(SYNTH_NETLIST)
+PAIR_RUNS ?= reset_beats table_blocks
+PAIR_BENCH ?= tests/pair_access_tb.sv
+PAIR_SHOWN := ^(BENCH|ACCESS|pair monitor)| beats taken|macro [01] enabled|error
+
+pair-sim:
+	$(call check_models,PAIR)
+	@mkdir -p $(CHECKS_DIR)/pair/rtl
+	@test -n "$(XPROP_RTL_SOURCES)" || { echo "PAIR FAIL: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(PAIR_RUNS)" || { echo "PAIR FAIL: no runs in PAIR_RUNS"; exit 1; }
+	@for netlist in $(PAIR_NETLISTS); do \
+	  test -f "$$netlist" || { echo "PAIR FAIL: missing $$netlist"; exit 1; }; \
+	done
+	@failed=0; \
+	echo "pair-sim: RTL of $(DESIGN_JSON), defines $(or $(CHECK_DEFINES),none), runs $(PAIR_RUNS)"; \
+	printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(addprefix +incdir+,$(XPROP_RTL_INCLUDES)) \
+	  $(XPROP_RTL_SOURCES) $(CLOCK_GATE_MODEL) \
+	  $(MACRO_MODELS) $(PAIR_BENCH) > $(CHECKS_DIR)/pair/rtl/files.f; \
+	for run in $(PAIR_RUNS); do \
+	  { $(call simulate,$(CHECKS_DIR)/pair/rtl/$$run.log,$(CHECKS_DIR)/pair/rtl/files.f,bega_bse_pair_tb,BENCH, \
+	    +test=$$run +period_ns=1,$(PAIR_SHOWN)); } || { echo "pair-sim: FAIL $$run on the RTL"; failed=1; }; \
+	done; \
+	index=0; \
+	for netlist in $(PAIR_NETLISTS); do \
+	  index=$$((index + 1)); folder=$(CHECKS_DIR)/pair/netlist_$$index; mkdir -p $$folder; \
+	  $(call copy_netlist,$$netlist,$$folder,pair-sim); \
+	  printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $$folder/cells.v $(MACRO_MODELS) $$folder/netlist.v \
+	    $(PAIR_BENCH) > $$folder/files.f; \
+	  for run in $(PAIR_RUNS); do \
+	    { $(call simulate,$$folder/$$run.log,$$folder/files.f,bega_bse_pair_tb,BENCH, \
+	      -nospecify +test=$$run +period_ns=1,$(PAIR_SHOWN)); } || { echo "pair-sim: FAIL $$run on $$netlist"; failed=1; }; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "pair-sim: PASS, $(PAIR_RUNS) on the RTL and $(PAIR_NETLISTS)"; \
+	else echo "pair-sim: FAIL"; fi; \
 	exit $$failed
