@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-chain-main ci-chain-fast ci-chain-256x128 ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts congestion-map trial-paths synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
+.PHONY: all ci macro-accesses ci-chain-main ci-chain-fast ci-chain-256x128 ci-level signoff-level layout-checksum build-checksums design-inputs power-sources hold-breakdown-cts congestion-map trial-paths synth floorplan place cts route recover final eco gds clock_report check_floorplan place_image final_image clean_layout \
   model-test signoff-function signoff-early cell-report signoff readme_image floorplan_image fixed-paths \
   delay-cells delay_cell_image cell-power hold-breakdown endpoint-classes slvt-hops FORCE
 
@@ -189,6 +189,9 @@ endif
 ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
 CI_CHECKSUMS := build-checksums
 endif
+ifeq ($(LEVEL),bega_bse_256x128)
+CI_PAIR := pair-sim
+endif
 
 CI_CHAIN_JOBS ?= 4
 
@@ -207,7 +210,8 @@ ci-chain-fast:
 ci-chain-256x128:
 	$(MAKE) --no-print-directory ci-level LEVEL=bega_bse_256x128 CI_JOBS=$(CI_CHAIN_JOBS)
 
-ci-level: design-inputs signoff-function place $(CI_CHECKSUMS) check_floorplan power-sources equiv-place signoff-early
+ci-level: design-inputs signoff-function place $(CI_CHECKSUMS) $(CI_PAIR) check_floorplan power-sources equiv-place \
+  signoff-early
 
 # Which design file and netlist the level uses
 # A level whose design file equals design.json takes bega_bse's netlist, and its sign-off configuration must name it.
@@ -221,8 +225,19 @@ design-inputs:
 	@grep -q '^synth = "$(SYNTH_NETLIST)"$$' $(SIGNOFF_CONFIG) \
 	  || { echo "Design inputs: FAIL, $(SIGNOFF_CONFIG) does not name $(SYNTH_NETLIST) as its netlist"; exit 1; }
 
+# The model's self-test, and the derivative's macro-access data regenerated from the committed cases
+PAIR_DATA_CASES := reset_beats table_blocks
+PAIR_DATA_FILES := macro_accesses.hex filtered_power.hex
+
 model-test:
 	$(PYTHON) model/test_model.py
+	@rm -rf build/model/pair_data; mkdir -p build/model/pair_data
+	@cp -r $(addprefix tests/cases/,$(PAIR_DATA_CASES)) build/model/pair_data/
+	$(PYTHON) model/generate_pair_access.py --cases build/model/pair_data $(PAIR_DATA_CASES)
+	@for case in $(PAIR_DATA_CASES); do for file in $(PAIR_DATA_FILES); do \
+	  cmp -s tests/cases/$$case/$$file build/model/pair_data/$$case/$$file \
+	    || { echo "Model test: FAIL, tests/cases/$$case/$$file differs from what the generator writes"; exit 1; }; \
+	done; done; echo "Model test: the macro-access data of $(PAIR_DATA_CASES) regenerate equal"
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/$(LEVEL)_function
@@ -235,6 +250,9 @@ include tools/checks.mk
 
 # Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in the level's views folder
 include tools/views.mk
+
+# Hand mutants of the derivative's pair logic, outside CI
+include tools/mutants.mk
 
 # Cell count, SLVT share and utilization of saved layouts
 CELL_REPORT_STAGES ?= 6_final
@@ -258,6 +276,8 @@ ifeq ($(LEVEL),bega_bse)
 LEVEL_PARTS := cell-power layout-checksum
 else ifeq ($(LEVEL),bega_bse_fast)
 LEVEL_PARTS := cell-power slvt-hops layout-checksum
+else ifeq ($(LEVEL),bega_bse_256x128)
+LEVEL_PARTS := cell-power layout-checksum macro-accesses
 else
 LEVEL_PARTS := cell-power layout-checksum
 endif
@@ -287,6 +307,10 @@ signoff-level: final views
 	echo "Sign-off summary of $(LEVEL), $$(( $$(date +%s) - start )) s after the views:"; \
 	echo "$$summary" | tr '|' '\n' | sed '/^$$/d; s/^/  /'; \
 	exit $$status
+
+# The derivative's macro-access bench on the RTL, the synthesized and the routed netlist
+macro-accesses:
+	$(MAKE) --no-print-directory pair-sim LEVEL=$(LEVEL) PAIR_NETLISTS="$(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v"
 
 # A released level's final layout against the checksum of its release (the derivative's release 1.5 layout is
 # that of its --record run of 4f8139e, which the release run of 54561c5 showed)

@@ -37,6 +37,13 @@ top = "bega_bse_table_tb"
 files = ["tests/table_blocks_tb.sv", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_128x64.v"]
 plusargs = ["+test=table_blocks"]
 
+# The macro-access bench replays two cases and checks the two filtered-power macros at their pins against the
+# specification's rules (Macro accesses), where no port of the block sees a fault.
+[[extra_bench]]
+top = "bega_bse_pair_tb"
+files = ["tests/pair_access_tb.sv", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_128x64.v"]
+plusargs = ["+test=reset_beats", "+test=table_blocks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
