@@ -176,7 +176,7 @@ clock_report:
 # netlist's proof and the early sign-off. bega_bse and the derivative, whose define changes the RTL, run the
 # mutants and coverage; the fast level shares bega_bse's RTL, and the wide level also its netlist and bench results
 # while its design file is the same design. The released levels' synthesized netlists and placed DEFs are compared
-# with the checksums of their releases. Three chains run side by side, each check at CI_JOBS jobs: bega_bse and then
+# with the checksums of their releases, and the derivative's synthesized netlist runs the macro-access bench. Three chains run side by side, each check at CI_JOBS jobs: bega_bse and then
 # the wide level, which takes its netlist, beside the fast level and the derivative.
 CI_JOBS ?= 8
 ifneq ($(filter $(LEVEL),bega_bse bega_bse_256x128),)
