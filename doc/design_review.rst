@@ -15,13 +15,15 @@ first 1.2 layout were reviewed again from the requirements and the plan alone,
 which added R5-1 to R5-11. The review of release 1.2 added R6-1, and the plan
 review of release 1.3 R6-2 to R6-7. The review of release 1.3 added R7-1 to R7-3, and the plan
 review of release 1.4 R7-4 to R7-12. The review of release 1.4 added R8-1 to R8-3, and the plan review
-of release 1.5 R8-4 to R8-7. Each row gives the failing case, its severity, the change made to the
+of release 1.5 R8-4 to R8-7, and the review of release 1.5 R9-1 and R9-2. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
 Bench runs are named by their ``test`` argument. The testbench has eleven runs,
 and what each one holds is listed with the test cases. The extra bench
-``tests/table_blocks_tb.sv`` runs the case ``table_blocks``. A row stays open until
+``tests/table_blocks_tb.sv`` runs the case ``table_blocks``, and the derivative's
+macro-access bench ``tests/pair_access_tb.sv`` the cases ``reset_beats`` and
+``table_blocks``. A row stays open until
 its runs or its run record have been seen to pass.
 
 .. list-table::
@@ -666,4 +668,26 @@ its runs or its run record have been seen to pass.
        four 64-bit macros; per occasion the reads take 8 accesses instead of 16
        and the measured write 128 bits instead of 64.
      - *Bega-BSE integration notes*, section The 256x128 derivative.
+     - passes
+   * - R9-1
+     - Five hand-written mutants of the derivative's pair logic and one drawn
+       mutant of ``write_next`` survive every bench, since no port sees them,
+       and no record lists the probe.
+     - low
+     - The specification states the macro accesses as rules (Macro accesses).
+       The macro-access bench checks them at the macro pins through a monitor
+       bound to the macro model, on the RTL and on both netlists. The 28
+       mutants are committed as diffs, with ``make pair-mutants``.
+     - ``runs/2026-12-25-pair-mutants.rst``: 28 of 28 caught (23 before), the
+       seed-3 mutant caught, each check seen failing once; one drawn survivor
+       with its reason.
+     - passes
+   * - R9-2
+     - CI does not hold the derivative's netlist and placed DEF, so a shared
+       script could move them unseen until the next release run.
+     - medium
+     - The derivative is a released level, with
+       ``views/bega_bse_256x128.build.sha256`` from a clean build of 54561c5.
+     - The comparison seen failing on an RTL change under the define and on a
+       macro orientation (e9ac6ab); CI's measured time (README).
      - passes

@@ -56,3 +56,8 @@ d128_run5,2026-12-25,before 4f8139e,cts,,,,,,,,"late chains hung again from an e
 d128_run6,2026-12-25,4f8139e,final,0.0,0.0,-2.4,0,0,7834.3,47146,"run 5 with a second buffer beside a pin over 60 um away: chains on their aim, every tree pin within 68 ps, every macro input +3.2 ps or more before repair; flow setup +7.2 ps, flow hold -2.4 ps only on rst_n to s_axis_tready; skew 77.6 ps; 1273 delay cells"
 d128_record,2026-12-25,4f8139e,signoff,0.0,0.0,9.2,0,0,7834.3,47146,"--record run: SIGNOFF PASS 29 passed, setup +23.0 ps, hold +9.2 ps FF, worst macro input +13.3 ps, cells 10.713 of 33.426 mW, IR 1.03/0.95%; every own-script part passes; 26 min"
 release_1_5,2026-12-25,54561c5,signoff,0.0,0.0,9.2,0,0,7834.3,47146,"make signoff SIGNOFF_FLAGS=--release from a clean clone beside the lock, empty HOME: SIGNOFF PASS for bega_bse, bega_bse_fast and bega_bse_wide (30 passed each, DEFs equal to releases 1.2, 1.3 and 1.4) and bega_bse_256x128 (30 passed, setup +23.0 ps, hold +9.2 ps, DEF equal to its record run); every own script passed on each; 122.8 min"
+d128_clean_place,2026-12-25,54561c5,placement,,,,,,,43500,"R9-2: make place LEVEL=bega_bse_256x128 in a clean clone with an empty HOME, 47 s; netlist 3a540c2e4ba63e9b as the release run printed it, placed DEF ea2e306fd14b634f, both equal to CI's clone of 562677b; now views/bega_bse_256x128.build.sha256"
+pair_mutants_before,2026-12-25,f5d14a2,function,,,,,,,,"R9-1: make pair-mutants with the benches of release 1.5 (locked and replay): 23 of 28 hand mutants caught; survivors load_always, ce_always, enables_no_reset, wrapper_address_bit0_inv, wrapper_ce_1; 70 s"
+pair_mutants_after,2026-12-25,f5d14a2,function,,,,,,,,"R9-1: with the macro-access bench (reset_beats, table_blocks): 28 of 28 caught; 106 s"
+d128_function_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only lock,design,bench,mutants,coverage with the macro-access bench: PARTIAL, 5 passed; mutants 29/30 and 19/20 (17/20 by the locked bench alone); coverage 100% lines, 99.4% branches"
+d128_seeds_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only mutants --seed 2 and 3, before and after the macro-access bench: seed 2 27/30 and 18/20 both; seed 3 27/30 and 18/20 before, 28/30 and 19/20 after (write_next and reset_report caught)"
