@@ -245,8 +245,11 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(CI_JOBS) --out build/signoff/$(LEVEL)_early
 
-# Scan shift and four-state simulations
+# Scan shift, four-state and macro-access simulations
 include tools/checks.mk
+
+# The macro-access bench waits for the netlists that it runs, also inside a parallel CI chain
+pair-sim: $(PAIR_NETLISTS)
 
 # Hand-off views: LEF, Liberty at SS and FF, netlist, SDC, GDS and SPEF in the level's views folder
 include tools/views.mk
