@@ -465,6 +465,45 @@ class BseModel:
                    ranks=ranks, word=word)
 
 
+class Repeat(NamedTuple):
+    lines: int
+    times: int
+
+
+# play the repeat lines of a case's stimulus
+
+def expand(lines):
+    # A repeat plays the lines above it again, and a repeat inside them must end there.
+    first_line = {}
+    for index, line in enumerate(lines):
+        if not isinstance(line, Repeat):
+            continue
+        first = index - line.lines
+        if line.lines < 1 or first < 0 or line.times < 1:
+            raise ModelError(f"repeat at line {index + 1} is out of range")
+        if any(first_line[inner] < first for inner in range(first, index) if inner in first_line):
+            raise ModelError(f"repeat at line {index + 1} cuts a repeat inside it")
+        first_line[index] = first
+
+    beats = []
+    loops = []
+    index = 0
+    while True:
+        while index < len(lines) and isinstance(lines[index], Repeat):
+            if not loops or loops[-1][0] != index:
+                loops.append([index, lines[index].times])
+            if loops[-1][1] > 0:
+                loops[-1][1] -= 1
+                index = first_line[index]
+            else:
+                loops.pop()
+                index += 1
+        if index == len(lines):
+            return beats
+        beats.append(lines[index])
+        index += 1
+
+
 def run(beats, columns=2, trace=False):
     model = BseModel(columns, trace)
     for beat in beats:

@@ -20,7 +20,8 @@ DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases")
 RESET_GUARD_BEATS = 16
 
 CASES = ("workload", "occasions", "fullscale", "framing", "reset_beats", "reset_random",
-         "back_to_back", "codebook", "hazards", "sweeps", "ties", "table_blocks")
+         "back_to_back", "codebook", "hazards", "sweeps", "ties", "table_blocks", "reset_restart",
+         "report_full", "long_occasion")
 
 
 # small arithmetic functions
@@ -102,6 +103,10 @@ class Stimulus:
             if item.kind == "reset":
                 reset_pending = True
                 continue
+            if item.kind == "repeat":
+                assert not reset_pending
+                beats.extend(item.beats)
+                continue
             chosen = item.beats
             if item.kind == "bad":
                 if drop_bad:
@@ -123,6 +128,8 @@ class Stimulus:
         for index in self.reset_positions:
             beats[index] = beats[index]._replace(reset_before=True)
         for index, beat in enumerate(beats):
+            if isinstance(beat, model.Repeat):
+                continue
             if beat.reset_before and any(0 <= index - end <= RESET_GUARD_BEATS for end in write_ends):
                 raise AssertionError(f"reset at beat {index} too soon after a codebook write")
         return beats
@@ -136,6 +143,9 @@ class Stimulus:
 
     def reset(self):
         self.items.append(Item([], "reset"))
+
+    def repeat(self, lines, times):
+        self.items.append(Item([model.Repeat(lines, times)], "repeat"))
 
     def bad(self, beats, repaired=None, label=""):
         self.items.append(Item(beats, "bad", repaired, label))
@@ -1502,9 +1512,125 @@ def case_table_blocks(columns, rng):
     return stimulus, check
 
 
+# new packets in place of the rest of a cut vector
+
+def case_reset_restart(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    write_random_codebook(stimulus, rng)
+
+    def occasion(user, lengths=(1,)):
+        prbs = []
+        for length in lengths:
+            prbs.append([(rng.randrange(1024), random_samples(rng)) for _ in range(length)])
+        stimulus.occasion(user, prbs)
+
+    def cut_vector(user, beats):
+        vector = stimulus.vector_beats(user, rng.randrange(1024), random_samples(rng), occasion_end=True)
+        stimulus.add(vector[:beats])
+        stimulus.reset()
+
+    stimulus.configure(5, 3, 2, 3)
+    occasion(5, (2,))
+    settle(stimulus, rng)
+
+    # configure the user of a vector cut after position 3
+    cut_vector(5, 4)
+    stimulus.configure(5, 7, 1, 2)
+    occasion(5, (2,))
+    occasion(5)
+
+    # start another user's vector after a cut at position 5
+    stimulus.configure(6, 10, 1, 2)
+    occasion(6)
+    settle(stimulus, rng)
+    cut_vector(6, 6)
+    occasion(9)
+    occasion(6)
+
+    def check(result):
+        beats = stimulus.beats()
+        resets = [index for index, beat in enumerate(beats) if beat.reset_before]
+        assert len(resets) == 2 and not any(beats[index - 1].tlast for index in resets)
+        for index in resets:
+            end = next(last for last in range(index, len(beats)) if beats[last].tlast)
+            assert end - index + 1 == model.PACKET_LENGTH[beats[index].tuser & 3], index
+        reports = [[(report["user"], report["group"]) for report in map(model.decode_report, segment)]
+                   for segment in result.segments]
+        assert reports == [[(5, 3)], [(5, 7), (5, 8), (6, 10)], [(9, 0), (6, 0)]], reports
+
+    return stimulus, check
+
+
+# a full report FIFO
+
+REPORT_DEPTH = 16
+
+
+def case_report_full(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    write_random_codebook(stimulus, rng)
+    # One report is taken and one waits, then the FIFO fills and six more wait on the credit.
+    users = rng.sample(range(model.USERS), 2 + REPORT_DEPTH + 6)
+    for user in users:
+        stimulus.configure(user, rng.randrange(64), rng.randint(0, 4), rng.randint(0, 3))
+
+    # run one-vector occasions
+    for user in users:
+        stimulus.occasion(user, [[(rng.randrange(1024), random_samples(rng))]])
+
+    def check(result):
+        reports = result.segments[0]
+        assert len(result.segments) == 1 and len(reports) == len(users), len(reports)
+        ends = [beat for beat in stimulus.beats() if beat.tlast and (beat.tuser & 3) == model.SAMPLE_VECTOR
+                and beat.tuser >> model.OCCASION_END_BIT & 1]
+        assert len(ends) == len(reports)
+        assert len(set(reports)) == len(reports)
+
+    return stimulus, check
+
+
+# an occasion sum of 2^43
+
+def case_long_occasion(columns, rng):
+    stimulus = Stimulus(columns, rng)
+    group = rng.randrange(stimulus.groups)
+    strong = group * columns
+    stimulus.write_beam(strong, [(-128, -128)] * model.ANTENNAS)
+    stimulus.write_beam(strong + 1, [(127, 127)] * model.ANTENNAS)
+    users = rng.sample(range(model.USERS), 2)
+    for user in users:
+        stimulus.configure(user, group, 0, 28)
+
+    # Saturate both coherent parts in every PRB, so that each PRB adds 2^31.
+    full = [(-512, -512)] * model.ANTENNAS
+    prb_count = 4096
+    vectors = 23
+
+    def prb(user, close):
+        stimulus.vector(user, 640, full)
+        stimulus.repeat(8, vectors - 2)
+        stimulus.prb(user, [(640, full)], close)
+
+    # Write one PRB, then repeat it for all but the last.
+    prb(users[0], "prb")
+    stimulus.repeat(17, prb_count - 2)
+    prb(users[0], "occasion")
+    prb(users[1], "occasion")
+
+    def check(result):
+        powers = [event for event in result.events if event["kind"] == "prb" and event["beam"] == strong]
+        assert len(powers) == prb_count + 1 and all(event["power"] == 1 << 31 for event in powers)
+        assert powers[prb_count - 1]["total"] == 1 << 43, hex(powers[prb_count - 1]["total"])
+        assert len(result.segments) == 1 and len(result.segments[0]) == 2
+
+    return stimulus, check
+
+
 # file output
 
 def stimulus_line(beat):
+    if isinstance(beat, model.Repeat):
+        return f"{1 << 101 | beat.times << 32 | beat.lines:026x}"
     value = int(beat.reset_before) << 103 | int(beat.tlast) << 100 | beat.tuser << 80 | beat.tdata
     return f"{value:026x}"
 
@@ -1543,6 +1669,9 @@ BUILDERS = {
     "sweeps": case_sweeps,
     "ties": case_ties,
     "table_blocks": case_table_blocks,
+    "reset_restart": case_reset_restart,
+    "report_full": case_report_full,
+    "long_occasion": case_long_occasion,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
@@ -1558,10 +1687,11 @@ def main():
     for name in arguments.cases:
         rng = random.Random(SEEDS[name])
         stimulus, check = BUILDERS[name](arguments.columns, rng)
-        beats = stimulus.beats()
+        lines = stimulus.beats()
+        beats = model.expand(lines)
         result = run_model(beats, arguments.columns)
         check(result)
-        reports = write_case(arguments.output, name, beats, result)
+        reports = write_case(arguments.output, name, lines, result)
         segments = len(result.segments)
         print(f"{name:13s} {len(beats):6d} beats {result.vector_count:5d} vectors "
               f"{reports:4d} reports {segments:3d} segments")

@@ -31,11 +31,12 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
 # The locked testbench takes only its eleven runs and stops at any other name,
-# so the case table_blocks runs in a small bench of its own that replays a case folder.
+# so the cases table_blocks, reset_restart, report_full and long_occasion run in a small bench of its own that
+# replays a case folder.
 [[extra_bench]]
 top = "bega_bse_table_tb"
 files = ["tests/table_blocks_tb.sv", "tb/macros/fakeram7_64x256.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v"]
-plusargs = ["+test=table_blocks"]
+plusargs = ["+test=table_blocks", "+test=reset_restart", "+test=report_full +hold_until_full=1", "+test=long_occasion"]
 
 [[inserted]]
 hold = { scan_en = 0 }
