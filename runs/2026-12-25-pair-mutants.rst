@@ -104,13 +104,11 @@ No sequence of inputs tells the mutant apart at a port or at a macro pin, so no 
 rule can see it. This was reasoned, and also run: the same change, written into a copy of the RTL,
 passed both runs of the macro-access bench and the two other benches.
 
-The other survivors of the three draws are outside the pair logic and were not analysed here. They
-are listed as open in the README. The default draw's two survivors, ``u_codebook.read_request[0]``
-and ``g_column[1].u_correlator.partial_load``, are explained in ``runs/2026-12-24-mutants.rst``.
-Seed 2 leaves ``partial_load`` of column 0, ``u_accumulate.write_data[43]`` stuck at 0,
-``u_ingest.reset_table_copy[0]`` stuck at 0 in block 7, and ``reset_local`` stuck at 0 in
-``g_column[1].u_array_column`` and in ``u_ingest``. Seed 3 leaves ``u_accumulate.normalized[51]``
-stuck at 0 and ``u_ranker.result_valid`` stuck at 1 in ``u_report``'s entry load.
+The other survivors of the three draws are outside the pair logic. The default draw's two
+survivors, ``u_codebook.read_request[0]`` and ``g_column[1].u_correlator.partial_load``, are
+explained in ``runs/2026-12-24-mutants.rst``. Seeds 2 and 3 left seven more, which
+``runs/2026-12-25-drawn-survivors.rst`` works through: three now have runs of the replay bench that
+catch them, three can be shown by no input, and one needs an occasion of 2^20 PRBs.
 
 Netlists and checks seen failing
 --------------------------------

@@ -61,3 +61,4 @@ pair_mutants_before,2026-12-25,f5d14a2,function,,,,,,,,"R9-1: make pair-mutants 
 pair_mutants_after,2026-12-25,f5d14a2,function,,,,,,,,"R9-1: with the macro-access bench (reset_beats, table_blocks): 28 of 28 caught; 106 s"
 d128_function_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only lock,design,bench,mutants,coverage with the macro-access bench: PARTIAL, 5 passed; mutants 29/30 and 19/20 (17/20 by the locked bench alone); coverage 100% lines, 99.4% branches"
 d128_seeds_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only mutants --seed 2 and 3, before and after the macro-access bench: seed 2 27/30 and 18/20 both; seed 3 27/30 and 18/20 before, 28/30 and 19/20 after (write_next and reset_report caught)"
+survivor_runs,2026-12-25,04a73b2,function,,,,,,,,"replay-bench runs reset_restart, report_full +hold_until_full=1 and long_occasion in all four configurations: derivative seed 2 28/30 and 19/20 (was 27/30, 18/20), seed 3 28/30 and 20/20 (was 28/30, 19/20); bega_bse default draw 29/30 and 19/20, 417 s; survivors 2, 14, 103 with reasons, 28 needs 2^20 PRBs"
