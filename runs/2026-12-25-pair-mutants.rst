@@ -56,6 +56,9 @@ The first failing lines of the five former survivors in the new bench were:
    26_wrapper_address_bit0_inv  ACCESS FAIL access sequence: macro 0 at edge 613: write of word 21 (user 5, word 1), the model expects the write of word 20 ...
    28_wrapper_ce_1   reset_beats: accesses in reset failed 880 times
 
+At e4fa79d, where the replay bench also runs ``reset_restart``, ``report_full`` and ``long_occasion``
+(``runs/2026-12-25-drawn-survivors.rst``), the probe still catches 28 of 28 and passes, in 467 s at four
+at a time, since the 5 s run of ``long_occasion`` is repeated for every mutant.
 ``build/256x128/pair_mutants/summary.tsv`` holds every verdict by bench. ``expected.tsv`` now
 expects all 28 to be caught, so a later change that lets one survive fails ``make pair-mutants``.
 
