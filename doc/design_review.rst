@@ -21,7 +21,8 @@ contains every fix.
 
 Bench runs are named by their ``test`` argument. The testbench has eleven runs,
 and what each one holds is listed with the test cases. The extra bench
-``tests/table_blocks_tb.sv`` runs the case ``table_blocks``, and the derivative's
+``tests/table_blocks_tb.sv`` runs the cases ``table_blocks``, ``reset_restart``,
+``report_full`` and ``long_occasion``, and the derivative's
 macro-access bench ``tests/pair_access_tb.sv`` the cases ``reset_beats`` and
 ``table_blocks``. A row stays open until
 its runs or its run record have been seen to pass.
