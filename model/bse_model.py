@@ -472,7 +472,7 @@ class Repeat(NamedTuple):
 
 # play the repeat lines of a case's stimulus
 
-def expand(lines):
+def repeat_starts(lines):
     # A repeat plays the lines above it again, and a repeat inside them must end there.
     first_line = {}
     for index, line in enumerate(lines):
@@ -484,7 +484,11 @@ def expand(lines):
         if any(first_line[inner] < first for inner in range(first, index) if inner in first_line):
             raise ModelError(f"repeat at line {index + 1} cuts a repeat inside it")
         first_line[index] = first
+    return first_line
 
+
+def expand(lines):
+    first_line = repeat_starts(lines)
     beats = []
     loops = []
     index = 0
@@ -510,4 +514,115 @@ def run(beats, columns=2, trace=False):
         if beat.reset_before:
             model.reset()
         model.beat(beat.tdata, beat.tuser, beat.tlast)
+    return model
+
+
+# play repeat lines without expanding them, with a shortcut for long repeats
+
+class Loop(NamedTuple):
+    body: list
+    plays: int
+
+
+def loop_tree(lines):
+    # Each repeat line closes a loop over the nodes that start at or below its first line;
+    # the loop plays its body once in order and then as many more times as the line says.
+    first_line = repeat_starts(lines)
+    nodes = []
+    for index, line in enumerate(lines):
+        if isinstance(line, Repeat):
+            first = first_line[index]
+            body = []
+            while nodes and nodes[-1][0] >= first:
+                body.insert(0, nodes.pop()[1])
+            nodes.append((first, Loop(body, line.times + 1)))
+        else:
+            nodes.append((index, line))
+    return [node for _, node in nodes]
+
+
+class Player:
+    """Play a case's lines into a model, beat by beat, or with the shortcut for a long loop.
+
+    The shortcut rests on how the model uses an occasion sum: a PRB end either adds its power to
+    the sum or writes it, and only an occasion end reads it. So, for plays of a loop body that
+    end no occasion, the state other than the sums after a play depends only on that state before
+    it, and each play maps a sum to itself plus a constant, or to a constant. Once three
+    consecutive plays leave that other state equal, with no report, reset or open packet, every
+    later play repeats the last, and the rest of the loop is the last change of each sum
+    (modulo 2^64) times the plays left. Reports, resets and the vector count are checked or
+    carried over; the trace holds no events of the plays that the shortcut skips.
+    """
+
+    def __init__(self, model, shortcut=True):
+        self.model = model
+        self.shortcut = shortcut
+        self.beat_count = 0
+        self.shortcuts = []
+
+    def play(self, nodes):
+        for node in nodes:
+            if isinstance(node, Loop):
+                self.loop(node)
+            else:
+                if node.reset_before:
+                    self.model.reset()
+                self.model.beat(node.tdata, node.tuser, node.tlast)
+                self.beat_count += 1
+
+    def state(self):
+        model = self.model
+        snapshot = model.snapshot()
+        others = snapshot[:5] + snapshot[6:]
+        shape = (len(model.segments), len(model.segments[-1]))
+        sums = [list(row) for row in model.occasion_sum]
+        return others, shape, model.packet is None, sums, model.vector_count, self.beat_count
+
+    def loop(self, node):
+        left = node.plays
+        states = []
+        while left > 0:
+            self.play(node.body)
+            left -= 1
+            if not self.shortcut or left == 0:
+                continue
+            states = (states + [self.state()])[-3:]
+            if len(states) == 3 and self.steady(states):
+                self.jump(states[1], states[2], left)
+                left = 0
+
+    @staticmethod
+    def steady(states):
+        first = states[0]
+        if not first[2]:
+            return False
+        for other in states[1:]:
+            if other[:3] != first[:3]:
+                return False
+        # a sum that is written in the loop is known in all three states or in none
+        for row in zip(*(state[3] for state in states)):
+            for values in zip(*row):
+                if any(value is None for value in values) and any(value is not None for value in values):
+                    return False
+        return True
+
+    def jump(self, before, after, plays):
+        model = self.model
+        mask = (1 << 64) - 1
+        for user, (old_row, new_row) in enumerate(zip(before[3], after[3])):
+            for column, (old, new) in enumerate(zip(old_row, new_row)):
+                if new is not None:
+                    model.occasion_sum[user][column] = (new + plays * ((new - old) & mask)) & mask
+        model.vector_count += plays * (after[4] - before[4])
+        self.beat_count += plays * (after[5] - before[5])
+        self.shortcuts.append({"plays": plays, "beats": plays * (after[5] - before[5])})
+        model.trace("shortcut", plays=plays, beats=plays * (after[5] - before[5]))
+
+
+def play(lines, columns=2, trace=False, shortcut=True):
+    model = BseModel(columns, trace)
+    player = Player(model, shortcut)
+    player.play(loop_tree(lines))
+    model.beat_count = player.beat_count
+    model.shortcuts = player.shortcuts
     return model

@@ -189,5 +189,86 @@ feed(state, model.sample_vector_beats(5, 100, [(200, -100)] * 32, occasion_end=T
 report = model.decode_report(state.segments[0][-1])
 check("discard leaves the occasion", (report["user"], report["group"]), (5, 3))
 
+# check the shortcut for long repeats against the plain model on short repeated cases
+import random
+import generate_cases
+
+
+def differences(plain, fast):
+    # what a run with the shortcut leaves different from the plain model: reports, state, counts
+    found = []
+    if plain.segments != fast.segments:
+        found.append("reports")
+    if plain.snapshot() != fast.snapshot():
+        found.append("state")
+    if plain.vector_count != fast.vector_count:
+        found.append("vector count")
+    return found
+
+
+def saturation_lines(prb_count, norm_shift):
+    rng = random.Random(generate_cases.SEEDS["long_saturation"])
+    stimulus, _ = generate_cases.case_long_saturation(2, rng, prb_count, norm_shift)
+    return stimulus.beats()
+
+
+def revealing_shift(prb_count):
+    # the normalization shift that leaves the long occasion's level unsaturated
+    return max(0, (prb_count << 31).bit_length() - 16)
+
+
+for prb_count, norm_shift in ((4, revealing_shift(4)), (64, revealing_shift(64)), (64, 0),
+                              (200, revealing_shift(200))):
+    lines = saturation_lines(prb_count, norm_shift)
+    beats = model.expand(lines)
+    plain = model.run(beats, 2)
+    fast = model.play(lines, 2)
+    level = model.decode_report(plain.segments[0][0])["power0"]
+    check(f"the first report shows the sum, {prb_count} PRBs, shift {norm_shift}",
+          level == (65535 if norm_shift == 0 else (prb_count << 31) >> norm_shift), True)
+    check(f"shortcut equals the plain model, {prb_count} PRBs, shift {norm_shift}", differences(plain, fast), [])
+    check(f"shortcut plays every beat, {prb_count} PRBs", fast.beat_count, len(beats))
+    skipped = sum(jump["plays"] for jump in fast.shortcuts)
+    check(f"shortcut skips plays, {prb_count} PRBs", skipped > 0 or prb_count < 8, True)
+    check(f"plain play equals the plain model, {prb_count} PRBs",
+          differences(plain, model.play(lines, 2, shortcut=False)), [])
+
+# A loop whose body ends an occasion, resets or leaves a packet open is played in full.
+def occasion_loop_lines():
+    lines = []
+    for beam in range(2):
+        for (macro, address), word in model.beam_words(beam, summed_weights(100 + beam, -50)).items():
+            lines.extend(model.codebook_write_beats(macro, address, word))
+    lines.append(model.configuration_beat(7, 0, 3, 2, clear=True))
+    vector = model.sample_vector_beats(7, 40, [(90, -30)] * 32, occasion_end=True)
+    lines.extend([model.configuration_beat(7, 0, 3, 2)] + vector)
+    lines.append(model.Repeat(9, 40))
+    cut = model.sample_vector_beats(7, 40, [(90, -30)] * 32)
+    lines.extend(cut[:3])
+    lines.append(model.Repeat(3, 30))
+    lines.extend(cut[3:])
+    lines.extend([vector[0]._replace(reset_before=True)] + vector[1:])
+    lines.append(model.Repeat(8, 20))
+    return lines
+
+
+lines = occasion_loop_lines()
+plain = model.run(model.expand(lines), 2)
+fast = model.play(lines, 2)
+check("shortcut refuses loops with occasion ends, cut packets and resets", fast.shortcuts, [])
+check("such loops equal the plain model", differences(plain, fast), [])
+
+# The comparison finds a wrong input and a wrong shortcut: one PRB fewer, and a jump one play short.
+lines = saturation_lines(64, revealing_shift(64))
+fast = model.play(lines, 2)
+check("comparison finds one PRB fewer",
+      differences(model.run(model.expand(saturation_lines(63, revealing_shift(64))), 2), fast), ["reports", "vector count"])
+jump = model.Player.jump
+model.Player.jump = lambda self, before, after, plays: jump(self, before, after, plays - 1)
+short = model.play(lines, 2)
+model.Player.jump = jump
+check("comparison finds a jump one play short", differences(model.run(model.expand(lines), 2), short),
+      ["reports", "vector count"])
+
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)
