@@ -21,7 +21,10 @@ RESET_GUARD_BEATS = 16
 
 CASES = ("workload", "occasions", "fullscale", "framing", "reset_beats", "reset_random",
          "back_to_back", "codebook", "hazards", "sweeps", "ties", "table_blocks", "reset_restart",
-         "report_full", "long_occasion")
+         "report_full", "long_occasion", "long_saturation")
+
+# Cases whose model run takes the shortcut for long repeats (bse_model.Player)
+SHORTCUT_CASES = ("long_saturation",)
 
 
 # small arithmetic functions
@@ -1626,6 +1629,56 @@ def case_long_occasion(columns, rng):
     return stimulus, check
 
 
+# an occasion sum of 2^51 at normalization shift 0
+
+SATURATION_PRBS = 1 << 20
+
+
+def case_long_saturation(columns, rng, prb_count=SATURATION_PRBS, norm_shift=0):
+    # 2^20 PRBs of power 2^31 give the strong beam the occasion sum 2^51, whose only set bit
+    # from 16 to 63 is bit 51, so that shift 0 gives S = 65535 by that bit alone.
+    stimulus = Stimulus(columns, rng)
+    group = rng.randrange(stimulus.groups)
+    strong = group * columns
+    stimulus.write_beam(strong, [(-128, -128)] * model.ANTENNAS)
+    if columns == 2:
+        stimulus.write_beam(strong + 1, [(127, 127)] * model.ANTENNAS)
+    user = rng.randrange(model.USERS)
+    stimulus.configure(user, group, 0, norm_shift, clear=True)
+
+    full = [(-512, -512)] * model.ANTENNAS
+    vectors = 23
+
+    def prb(close):
+        stimulus.vector(user, 640, full)
+        stimulus.repeat(8, vectors - 2)
+        stimulus.prb(user, [(640, full)], close)
+
+    # Write one PRB, then repeat it for all but the last.
+    prb("prb")
+    stimulus.repeat(17, prb_count - 2)
+    prb("occasion")
+
+    # A short occasion of the same group after a history clear shows that the sum starts again.
+    small = [(32, -32)] * model.ANTENNAS
+    stimulus.configure(user, group, 0, 0, clear=True)
+    stimulus.occasion(user, [[(640, small)]])
+
+    def check(result):
+        reports = [event for event in result.events if event["kind"] == "report"]
+        assert len(reports) == 2 and len(result.segments) == 1, len(reports)
+        powers = [event for event in result.events if event["kind"] == "prb" and event["beam"] == strong]
+        total = powers[-2]["total"]
+        assert total == prb_count << 31, hex(total)
+        if prb_count == SATURATION_PRBS and norm_shift == 0:
+            assert total >> 16 == 1 << 35 and total & 0xFFFF == 0, hex(total)
+            assert reports[0]["levels"][0] == 65535 and reports[0]["ranks"][0] == strong, reports[0]
+        assert 0 < reports[1]["levels"][0] < 65535, reports[1]["levels"]
+        assert powers[-1]["total"] == powers[-1]["power"]
+
+    return stimulus, check
+
+
 # file output
 
 def stimulus_line(beat):
@@ -1672,6 +1725,7 @@ BUILDERS = {
     "reset_restart": case_reset_restart,
     "report_full": case_report_full,
     "long_occasion": case_long_occasion,
+    "long_saturation": case_long_saturation,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
@@ -1688,12 +1742,17 @@ def main():
         rng = random.Random(SEEDS[name])
         stimulus, check = BUILDERS[name](arguments.columns, rng)
         lines = stimulus.beats()
-        beats = model.expand(lines)
-        result = run_model(beats, arguments.columns)
+        if name in SHORTCUT_CASES:
+            result = model.play(lines, arguments.columns, trace=True)
+            beat_count = result.beat_count
+        else:
+            beats = model.expand(lines)
+            result = run_model(beats, arguments.columns)
+            beat_count = len(beats)
         check(result)
         reports = write_case(arguments.output, name, lines, result)
         segments = len(result.segments)
-        print(f"{name:13s} {len(beats):6d} beats {result.vector_count:5d} vectors "
+        print(f"{name:13s} {beat_count:6d} beats {result.vector_count:5d} vectors "
               f"{reports:4d} reports {segments:3d} segments")
 
 
