@@ -5,7 +5,7 @@ module bega_bse_table_tb;
   timeprecision 1ps;
 
   localparam int BEAT_LIMIT    = 1 << 18;
-  localparam int REPEAT_LIMIT  = 1 << 22;
+  localparam int REPEAT_LIMIT  = 1 << 22;   // beats that a case may play, unless +beat_limit=N sets it
   localparam int NEST_LIMIT    = 8;
   localparam int REPORT_LIMIT  = 1 << 16;
   localparam int SEGMENT_LIMIT = 1024;
@@ -88,6 +88,7 @@ module bega_bse_table_tb;
   bit          holding        = 1'b0;
   int          ready_low      = 0;
   int          ends_taken     = 0;
+  longint      beat_limit     = REPEAT_LIMIT;
 
   // step the random stream
   function automatic int unsigned draw();
@@ -168,6 +169,12 @@ module bega_bse_table_tb;
       $fatal(1, "bad hold_until_full");
     end
 
+    // read the beat limit, which only a long run raises
+    if ($value$plusargs("beat_limit=%d", beat_limit) && (beat_limit < 1 || beat_limit > 64'h7fff_ffff)) begin
+      $display("BENCH FAIL %s: beat_limit %0d is not in 1 to %0d", test_name, beat_limit, 64'h7fff_ffff);
+      $fatal(1, "bad beat_limit");
+    end
+
     // load the three files
     folder = {"tests/cases/", test_name, "/"};
     count[0] = '1;
@@ -201,8 +208,8 @@ module bega_bse_table_tb;
     while (next_line < lines) begin
       if (stimulus[next_line][103]) segments++;
       beats++;
-      if (beats > REPEAT_LIMIT) begin
-        $display("BENCH FAIL %s: stimulus.hex plays more than %0d beats", test_name, REPEAT_LIMIT);
+      if (beats > beat_limit) begin
+        $display("BENCH FAIL %s: stimulus.hex plays more than %0d beats", test_name, beat_limit);
         $fatal(1, "too many beats");
       end
       next_line++;
