@@ -53,7 +53,7 @@ endef
 define simulate
 	start=$$(date +%s); \
 	{ timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(2) --top $(3) --threads $(CHECK_THREADS) $(5); \
-	  echo $$? > $(1).status; } 2>&1 | tee $(1) | grep -E '$(or $(6),^(scan|xprop|SCAN|XPROP)|error)'; \
+	  echo $$? > $(1).status; } 2>&1 | tee $(1) | grep --line-buffered -E '$(or $(6),^(scan|xprop|SCAN|XPROP)|error)'; \
 	sim_status=$$(cat $(1).status); \
 	echo "$(3): exit $$sim_status after $$(( $$(date +%s) - start )) s, log $(1)"; \
 	grep -q '^$(4) PASS' $(1) && [ "$$sim_status" -eq 0 ]
@@ -152,3 +152,52 @@ pair-sim:
 	if [ $$failed -eq 0 ]; then echo "pair-sim: PASS, $(PAIR_RUNS) on the RTL and $(PAIR_NETLISTS)"; \
 	else echo "pair-sim: FAIL"; fi; \
 	exit $$failed
+
+# Replay one long case on the RTL of the design file, outside CI (the accumulate unit's saturation at bit 51)
+# The case plays about 1.9 x 10^8 beats, so only this run raises the replay bench's beat limit. The thread count
+# is pinned, and the bench's progress lines show as it runs. LONG_RTL_DIR runs a copy of the RTL instead.
+LONG_CASE ?= long_saturation
+LONG_BEAT_LIMIT ?= 268435456
+LONG_THREADS ?= 4
+LONG_TIMEOUT ?= 5400
+LONG_RTL_DIR ?= rtl
+LONG_DIR ?= $(CHECKS_DIR)/long
+LONG_BENCH ?= tests/table_blocks_tb.sv
+LONG_SHOWN := ^(BENCH|MISMATCH|EXTRA|  expected|  observed)|beats taken|stimulus lines|error
+LONG_MUTANT ?= tests/cases/long_mutants/28_normalized_51.diff
+LONG_MUTANT_MISMATCH ?= MISMATCH segment 0 report 0 (expected.hex line 1)
+
+.PHONY: long-sim long-mutant
+
+long-sim: CHECK_THREADS = $(LONG_THREADS)
+long-sim: CHECK_TIMEOUT = $(LONG_TIMEOUT)
+long-sim:
+	$(call check_models,LONG)
+	@test -n "$(XPROP_RTL_SOURCES)" || { echo "LONG FAIL: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@for file in $(patsubst rtl/%,$(LONG_RTL_DIR)/%,$(XPROP_RTL_SOURCES)) tests/cases/$(LONG_CASE)/count.hex; do \
+	  test -f "$$file" || { echo "LONG FAIL: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(LONG_DIR)
+	@echo "long-sim: $(LONG_CASE) on the RTL in $(LONG_RTL_DIR) of $(DESIGN_JSON), defines $(or $(CHECK_DEFINES),none), $(CHECK_THREADS) threads, beat limit $(LONG_BEAT_LIMIT)"
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) \
+	  $(addprefix +incdir+,$(patsubst rtl%,$(LONG_RTL_DIR)%,$(XPROP_RTL_INCLUDES))) \
+	  $(patsubst rtl/%,$(LONG_RTL_DIR)/%,$(XPROP_RTL_SOURCES)) $(CLOCK_GATE_MODEL) \
+	  $(MACRO_MODELS) $(LONG_BENCH) > $(LONG_DIR)/files.f
+	@$(call simulate,$(LONG_DIR)/sim.log,$(LONG_DIR)/files.f,bega_bse_table_tb,BENCH, \
+	  +test=$(LONG_CASE) +beat_limit=$(LONG_BEAT_LIMIT) +period_ns=1,$(LONG_SHOWN)) \
+	  && echo "long-sim: PASS, $(LONG_CASE) on $(LONG_RTL_DIR)" || { echo "long-sim: FAIL, $(LONG_CASE) on $(LONG_RTL_DIR)"; exit 1; }
+
+# Write the mutant into a copy of the RTL and demand that the long case fails on the long occasion's report
+long-mutant:
+	@rm -rf $(LONG_DIR)/mutant; mkdir -p $(LONG_DIR)/mutant
+	@cp -r rtl $(LONG_DIR)/mutant/rtl
+	@patch -p1 --quiet --forward -d $(LONG_DIR)/mutant -i $(abspath $(LONG_MUTANT)) \
+	  || { echo "long-mutant: FAIL, $(LONG_MUTANT) does not apply"; exit 1; }
+	@echo "long-mutant: $(LONG_MUTANT) written into $(LONG_DIR)/mutant/rtl"
+	@if $(MAKE) --no-print-directory long-sim LONG_RTL_DIR=$(LONG_DIR)/mutant/rtl LONG_DIR=$(LONG_DIR)/mutant; then \
+	  echo "long-mutant: FAIL, the mutant passes $(LONG_CASE)"; exit 1; \
+	elif grep -q '^$(LONG_MUTANT_MISMATCH)' $(LONG_DIR)/mutant/sim.log && grep -q '^BENCH FAIL' $(LONG_DIR)/mutant/sim.log; then \
+	  echo "long-mutant: PASS, the mutant fails $(LONG_CASE) at '$(LONG_MUTANT_MISMATCH)'"; \
+	else \
+	  echo "long-mutant: FAIL, the mutant's run ended without '$(LONG_MUTANT_MISMATCH)'"; exit 1; \
+	fi
