@@ -225,12 +225,21 @@ design-inputs:
 	@grep -q '^synth = "$(SYNTH_NETLIST)"$$' $(SIGNOFF_CONFIG) \
 	  || { echo "Design inputs: FAIL, $(SIGNOFF_CONFIG) does not name $(SYNTH_NETLIST) as its netlist"; exit 1; }
 
-# The model's self-test, and the derivative's macro-access data regenerated from the committed cases
+# The model's self-test, the long cases that the model writes with its shortcut regenerated, and the derivative's
+# macro-access data regenerated from the committed cases
 PAIR_DATA_CASES := reset_beats table_blocks
 PAIR_DATA_FILES := macro_accesses.hex filtered_power.hex
+SHORTCUT_CASES := long_saturation
+CASE_FILES := stimulus.hex expected.hex count.hex
 
 model-test:
 	$(PYTHON) model/test_model.py
+	@rm -rf build/model/cases; mkdir -p build/model/cases
+	$(PYTHON) model/generate_cases.py --output build/model/cases $(SHORTCUT_CASES)
+	@for case in $(SHORTCUT_CASES); do for file in $(CASE_FILES); do \
+	  cmp -s tests/cases/$$case/$$file build/model/cases/$$case/$$file \
+	    || { echo "Model test: FAIL, tests/cases/$$case/$$file differs from what the generator writes"; exit 1; }; \
+	done; done; echo "Model test: each of $(SHORTCUT_CASES) regenerates equal"
 	@rm -rf build/model/pair_data; mkdir -p build/model/pair_data
 	@cp -r $(addprefix tests/cases/,$(PAIR_DATA_CASES)) build/model/pair_data/
 	$(PYTHON) model/generate_pair_access.py --cases build/model/pair_data $(PAIR_DATA_CASES)
@@ -257,6 +266,18 @@ include tools/views.mk
 # Hand mutants of the derivative's pair logic, outside CI
 include tools/mutants.mk
 
+# The long saturation case on the RTL of bega_bse (which the fast and wide levels share) and of the derivative,
+# and its mutant, outside CI; make signoff runs long-sim for both
+LONG_LEVELS := bega_bse bega_bse_256x128
+.PHONY: long-runs
+long-runs:
+	@status=0; \
+	for level in $(LONG_LEVELS); do \
+	  $(MAKE) --no-print-directory long-sim LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory long-mutant LEVEL=$$level || status=1; \
+	done; \
+	echo "long-runs: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) on $(LONG_LEVELS)"; exit $$status
+
 # Cell count, SLVT share and utilization of saved layouts
 CELL_REPORT_STAGES ?= 6_final
 CELL_REPORT_DIR ?= $(LAYOUT_DIR)
@@ -276,11 +297,11 @@ SIGNOFF_FLAGS ?=
 OPEN_LEVELS ?=
 LEVEL_SIGNOFF_FLAGS := $(if $(filter $(LEVEL),$(OPEN_LEVELS)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 ifeq ($(LEVEL),bega_bse)
-LEVEL_PARTS := cell-power layout-checksum
+LEVEL_PARTS := cell-power layout-checksum long-sim
 else ifeq ($(LEVEL),bega_bse_fast)
 LEVEL_PARTS := cell-power slvt-hops layout-checksum
 else ifeq ($(LEVEL),bega_bse_256x128)
-LEVEL_PARTS := cell-power layout-checksum macro-accesses
+LEVEL_PARTS := cell-power layout-checksum macro-accesses long-sim
 else
 LEVEL_PARTS := cell-power layout-checksum
 endif
