@@ -15,7 +15,7 @@ first 1.2 layout were reviewed again from the requirements and the plan alone,
 which added R5-1 to R5-11. The review of release 1.2 added R6-1, and the plan
 review of release 1.3 R6-2 to R6-7. The review of release 1.3 added R7-1 to R7-3, and the plan
 review of release 1.4 R7-4 to R7-12. The review of release 1.4 added R8-1 to R8-3, and the plan review
-of release 1.5 R8-4 to R8-7, and the review of release 1.5 R9-1 and R9-2. Each row gives the failing case, its severity, the change made to the
+of release 1.5 R8-4 to R8-7, the review of release 1.5 R9-1 and R9-2, and the review of its follow-up R10-1. Each row gives the failing case, its severity, the change made to the
 specification and the test or run that covers it. The specification
 contains every fix.
 
@@ -24,7 +24,8 @@ and what each one holds is listed with the test cases. The extra bench
 ``tests/table_blocks_tb.sv`` runs the cases ``table_blocks``, ``reset_restart``,
 ``report_full`` and ``long_occasion``, and the derivative's
 macro-access bench ``tests/pair_access_tb.sv`` the cases ``reset_beats`` and
-``table_blocks``. A row stays open until
+``table_blocks``. ``make long-sim`` runs the case ``long_saturation`` in the
+replay bench, outside CI and the sign-off configurations. A row stays open until
 its runs or its run record have been seen to pass.
 
 .. list-table::
@@ -691,4 +692,20 @@ its runs or its run record have been seen to pass.
        ``views/bega_bse_256x128.build.sha256`` from a clean build of 54561c5.
      - The comparison seen failing on an RTL change under the define and on a
        macro orientation (e9ac6ab); CI's measured time (README).
+     - passes
+   * - R10-1
+     - A drawn survivor of seed 3, ``u_accumulate.normalized[51]`` stuck at 0
+       in the saturation test, has a legal input that shows it (shift 0 and an
+       occasion sum in [2^51, 2^51 + 2^16)), and no run.
+     - low
+     - The case ``long_saturation`` (2^20 PRBs of power 2^31, then a short
+       occasion) runs on the RTL in ``make long-sim``, outside CI and the
+       sign-off configurations, with the bench's beat limit raised for that run
+       alone; ``make signoff`` runs it for both RTL configurations. The model
+       writes its reports with a shortcut for long loops, which
+       ``make model-test`` compares with the plain model. The mutant is a diff
+       that ``make long-mutant`` writes into a copy of the RTL.
+     - ``runs/2026-12-25-long-saturation.rst`` (f97d3db): clean RTL passes and
+       the mutant fails on report 0, in both configurations; each new check
+       seen failing once.
      - passes

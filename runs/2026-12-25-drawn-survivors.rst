@@ -116,6 +116,8 @@ bit 51 and no other bit from 16 to 63. That needs an occasion sum of at least 2^
 specification does not bound the length of an occasion, so the input is legal, and with shift 0 the
 design gives S = 65535 where the mutant gives 0. A run of that length would take about 23 minutes, so
 no run was written, and the mutant stays a survivor.
+The case was written later: ``long_saturation`` catches the mutant in a run outside CI and outside
+the draw (``runs/2026-12-25-long-saturation.rst``, f97d3db).
 
 Each of 2, 14 and 103 also passed every run of the three benches from both start states, as the
 reasoning says.

@@ -62,3 +62,5 @@ pair_mutants_after,2026-12-25,f5d14a2,function,,,,,,,,"R9-1: with the macro-acce
 d128_function_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only lock,design,bench,mutants,coverage with the macro-access bench: PARTIAL, 5 passed; mutants 29/30 and 19/20 (17/20 by the locked bench alone); coverage 100% lines, 99.4% branches"
 d128_seeds_pair,2026-12-25,f5d14a2,function,,,,,,,,"signoff --only mutants --seed 2 and 3, before and after the macro-access bench: seed 2 27/30 and 18/20 both; seed 3 27/30 and 18/20 before, 28/30 and 19/20 after (write_next and reset_report caught)"
 survivor_runs,2026-12-25,04a73b2,function,,,,,,,,"replay-bench runs reset_restart, report_full +hold_until_full=1 and long_occasion in all four configurations: derivative seed 2 28/30 and 19/20 (was 27/30, 18/20), seed 3 28/30 and 20/20 (was 28/30, 19/20); bega_bse default draw 29/30 and 19/20, 417 s; survivors 2, 14, 103 with reasons, 28 needs 2^20 PRBs"
+long_saturation,2026-12-25,f97d3db,function,,,,,,,,"R10-1: make long-runs, case long_saturation (192938010 beats, 2^20 PRBs of power 2^31 at shift 0) on the RTL, 4 threads pinned, 15-core machine: bega_bse clean BENCH PASS 39 s, mutant 28 (normalized[51] out of the saturation test) BENCH FAIL on report 0 104 s; bega_bse_256x128 clean PASS 45 s, mutant FAIL on report 0 32 s; 232 s in all"
+long_bench_function,2026-12-25,070994f,function,,,,,,,,"signoff --only lock,design,bench,mutants,coverage with +beat_limit in the replay bench: bega_bse PARTIAL 5 passed 378 s, bega_bse_256x128 PARTIAL 5 passed 415 s; default draw 29/30 and 19/20 (17/20 by the locked bench alone), coverage 100% lines 99.4% branches, as before"
