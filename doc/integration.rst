@@ -386,8 +386,9 @@ the occasion-sum register file and 0.3 mW for each filtered-power macro.
 Clock
 =====
 
-``clk`` is the only functional clock. The macro's tree reaches every register
-and all eight macro clock pins from the north pin, so the chip sees one
+``clk`` is the only functional clock. ``clk`` may stop in either phase, and it
+may run slower than its period. The macro's tree reaches every register and
+all eight macro clock pins from the north pin, so the chip sees one
 insertion delay to balance against the neighbours that share the clock without
 synchronizers. Every edge of the tree is within 68 ps at the slow corner. The
 macro clock pins are tapped early on purpose: the macros' 50 ps input hold then
@@ -474,7 +475,8 @@ sampled low. A reset discards
 every vector and report in flight and returns each user to its reset values
 with its history cleared. The codebook macros keep their contents, and a
 codebook write whose last beat was taken before ``rst_n`` fell always
-completes. After power-up the codebook is undefined until you write it.
+completes. After power-up or a scan test (shift or capture), the codebook is
+undefined until you write it.
 *Bega-BSE specification*, section Reset, gives the cycle-by-cycle behaviour.
 
 Test

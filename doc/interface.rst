@@ -127,8 +127,9 @@ beat of a packet and fixes its length L.
 The first beat after reset and the beat after each TLAST are first beats. The
 position of a beat is the number of beats since the first beat of its packet,
 from 0. A packet is good when TLAST comes on position L - 1 and on no earlier
-beat. You must hold TUSER[1:0] constant over a packet, so that a packet cut by
-a reset is always discarded.
+beat. You must hold TUSER[1:0] constant over a packet, so that the rest of a
+cut packet of at most L beats is discarded. The rest of a late packet is framed
+anew and is good if exactly L beats of it follow the reset.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +353,12 @@ sampled low. Beats taken before the reset are discarded with everything else in
 flight.
 
 The first beat taken after the reset is a first beat. If the source goes on
-with the rest of a cut packet, that rest keeps the type of the packet and ends
-with the original TLAST before its length is complete. It is discarded as an
-early packet and changes no state. If the reset fell before the first beat of a
+with the rest of a cut packet of at most L beats, that rest keeps the type of
+the packet and ends with the original TLAST before its length is complete. It
+is discarded as an early packet and changes no state. The rest of a late packet
+is framed anew like any packet: if exactly L beats of it follow the reset, it
+is good and takes effect, and otherwise it is discarded. If the reset fell
+before the first beat of a
 packet, the whole packet arrives after the reset and is good. Whether the
 source resumes a cut packet or starts a new one is free.
 
@@ -373,6 +377,16 @@ offered before edge r can still be taken at edge r itself, because
 ``m_axis_tvalid`` is high in the cycle before it. Such a report is a complete
 report of an occasion that ended before the reset, and whether the consumer
 takes it is free. Reports that were not taken by edge r are discarded.
+Because ``m_axis_tvalid`` comes from a register, the AXI4-Stream rule that
+TVALID is low during reset holds from edge r on: the register is cleared at
+edge r, so it can still be high at edge r itself, the first edge that samples
+``rst_n`` low. A protocol checker on the chip must start that rule at edge r,
+with the value that the register takes there, and so first check TVALID low
+at edge r + 1.
+
+After power-up, ``m_axis_tvalid`` and ``m_axis_tdata`` are undefined until
+edge r of the first reset, and a word taken at that edge is not a report. Hold
+``m_axis_tready`` low until then, or ignore that word.
 
 Release 1.0 behaved differently: ``m_axis_tvalid`` could stay high for the three
 cycles after edge r, and a report could be taken at edges r + 1 to r + 3.

@@ -365,7 +365,7 @@ exact.
      - Width
    * - Lane product, each part
      - Two products of 512 x 128, at most 2^17
-     - 18 bits signed
+     - 19 bits signed
    * - Column accumulator
      - 32 antennas x 2^17 = 2^22
      - 24 bits signed
@@ -594,7 +594,8 @@ keep their contents, and the codebook survives a reset. The occasion sums and
 filtered powers also stay in their macros, but they are never read before they
 are rewritten, because each user starts with ``has_sum`` = 0 and
 ``cleared`` = 1. No clear sweep runs after reset for this reason. After power-up
-the codebook contents are undefined until you write them.
+or a scan test (shift or capture), the codebook is undefined until you write
+it.
 
 A codebook write whose last beat was taken before ``rst_n`` falls always
 reaches its macro. The write reaches the macro pins at S2 of its last beat and
@@ -607,7 +608,9 @@ The type of a packet is fixed by TUSER[1:0] of its first beat alone, and the
 ingest ignores these bits on the later beats. The first beat taken after a
 reset is a first beat, so it also fixes the type of the rest of a cut packet.
 Because TUSER[1:0] is held over a packet, that rest keeps the type of the cut
-packet, ends before its length is complete and is discarded.
+packet. The rest of a cut packet of at most L beats ends before its length is
+complete and is discarded. The rest of a late packet is framed anew and is good
+if exactly L beats of it follow the reset.
 
 The block has one clock and one reset. This reset is therefore the reset of
 its only clock domain. What is seen at the ports during and after a reset is given in
@@ -675,7 +678,7 @@ commits the table update and takes the report credit at the end of S0.
    * - S50
      - Report
      - ``m_axis_tvalid`` and ``m_axis_tdata``, when no older report waits and
-       the output register is free
+       the output register is empty or its report is taken at that edge
 
 The reference table takes the metadata at S1 and delivers it at S8 beside the
 beam sum.
